@@ -191,10 +191,14 @@ the command wrote.
 -----------
 
 A read command accepted at a clock edge, on an otherwise idle block with
-``ex_rdN_ready`` held high, presents its first word with ``ex_rdN_valid``
-high no later than the sixth rising edge after the accepting edge. The
-nominal figure is five, so the first word is taken at the fifth or sixth
-edge. ``bus_out`` equals ``bus_in`` of exactly two cycles earlier, at
+``ex_rdN_ready`` held high, raises ``ex_rdN_valid`` with its first word
+no later than six cycles after the accepting edge, so that the consumer
+takes the word at the seventh rising edge at the latest. The nominal
+figure is five cycles, with the word taken at the sixth edge. Later words
+of a command follow at one word per cycle when no other port contends
+for their banks.
+
+``bus_out`` equals ``bus_in`` of exactly two cycles earlier, at
 every edge and in every reset state.
 
 4.6 Throughput
