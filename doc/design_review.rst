@@ -1,0 +1,170 @@
+.. ====================================================================
+.. design_review.rst   Findings of the plan review and their coverage
+.. ====================================================================
+
+========================
+Huchen-VRF plan review
+========================
+
+1 Method
+========
+
+The plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it step by step: ordinary traffic, limits, errors,
+resets and mode changes, area and pin counts against the floorplan, and
+timing budgets across boundaries and corners. Only faults that could be
+shown with a failing case were reported, and findings reported twice were
+merged. Every fix below is part of the Huchen-VRF specification. A later
+change to the architecture is reviewed in the same way.
+
+2 Findings
+==========
+
+Each finding is listed below by its failing case, with its severity, the
+fix or the reason for none, the test or run that covers it, and whether
+that test or run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 26 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Run
+   * - R1
+     - Deadlock on a table write. With the ports closed from the moment a
+       table write is seen, an operation's ``rd0`` and ``rd1`` commands
+       are accepted and its ``rd2`` and ``wx`` commands refused. The pipe
+       waits for its third operand, the queues fill and the ports never
+       drain.
+     - high
+     - APB writes are posted with a pending status bit. The ports stay
+       open, and the write is applied in the first cycle in which every
+       command buffer and generator is idle, blocking acceptance in that
+       cycle only.
+     - Testbench run ``test=table_write``. A table write lands between an
+       operation's ``rd0`` and ``rd1`` commands and its ``rd2`` and ``wx``
+       commands, and ``ready`` and the new table must follow within a
+       bound.
+     - not yet run
+   * - R2
+     - Write data out of step after an illegal or zero-count command. Such
+       a command made no access and moved no words, so a ``wx`` command
+       with an odd count left its words in the buffer, every later write
+       landed one command late, and ``done`` never pulsed.
+     - high
+     - Every accepted command moves exactly its word count. An illegal
+       read returns words of zero, an illegal write takes and discards its
+       words, and every write command pulses ``done``.
+     - Testbench run ``test=illegal``. Illegal and zero-count commands are
+       interleaved with legal ones on every port, and the next command's
+       data and every ``done`` are checked.
+     - not yet run
+   * - R3
+     - Handshake completed at the reset edge. With a purely synchronous
+       reset, ``ready`` and ``valid`` stayed high until the first edge
+       after ``rst_n`` fell, and a neighbour completed a transfer at the
+       edge at which the block discarded it.
+     - high
+     - Every ``ready``, ``valid`` and ``done`` output and ``apb_pready``
+       is forced low by the asynchronously asserted synchronized reset of
+       its domain.
+     - Testbench runs ``test=core_reset`` and ``test=apb_reset``. Each
+       reset is asserted at several points within a cycle during traffic,
+       an assertion checks that no handshake completes in reset, and an
+       access follows in the first cycle after each reset ends.
+     - not yet run
+   * - R4
+     - Short core reset during an APB write. The core applied the write
+       after its reset, while the ``pclk`` side, seeing the reset late,
+       ended the transfer with ``apb_pslverr``.
+     - medium
+     - A ``pclk``-side flag set asynchronously by ``rst_n`` aborts the
+       transfer at once. A pending posted write is discarded and reported,
+       and the core acts only on a request that rises after its reset
+       ends.
+     - Testbench run ``test=reset_pulse``. Pulses of ``rst_n`` from 8 to
+       20 ns are swept across an APB write, and the entry read back is
+       compared with ``apb_pslverr``.
+     - not yet run
+   * - R5
+     - Bus bits spilled over a macro with a slow edge. The 16 um bus
+       channel has 583 M5 and M7 tracks, about 510 after straps, for 576
+       bits. Spilled bits crossed 84 um of macro driven by a flop, with
+       160 to 180 ps of transition at SS.
+     - high
+     - The bus uses the channel and the pinless backs of B3 and B4 on M5
+       and M7, about 50 um, with a BUFx4 or stronger driver at the north
+       band's edge and a receiver at the south band's edge.
+     - First full routing pass: global-route congestion over the bus strip
+       and the bus nets' transition at SS.
+     - not yet run
+   * - R6
+     - Macro row wider than the core. The row needs about 204 um, wider
+       than the 200 um core that a 30,000-cell estimate gives at 50% and
+       1.2, which leaves a 10 um east strip without taps.
+     - medium
+     - The row width is a floor. The outline follows the measured area at
+       RTL freeze, the bank channels narrow first, and utilization below
+       50% is listed with its cause.
+     - Floorplan check in CI (``scripts/check_floorplan.py``) on the east
+       strip, taps and utilization, and the outline set at RTL freeze.
+     - not yet run
+   * - R7
+     - Read crossbar crossing the bus twice. With the whole read crossbar
+       west of the bus, read data from B4 to B7 crossed the bus westward
+       and back, about 900 wires through the stage 2 flops.
+     - medium
+     - The read crossbar is split in halves with the final OR beside each
+       queue, so 384 wires cross the bus once.
+     - First full routing pass: global-route congestion over the bus strip
+       in the south band. Placement: read crossbar slack.
+     - not yet run
+   * - R8
+     - Read rate below 0.9 at a shallow queue. The credit loop is five or
+       six cycles, so at a depth of 4 the read rate is 0.67 to 0.80.
+     - medium
+     - ``QUEUE_DEPTH`` is chosen between 6 and 12.
+     - Testbench run ``test=workload`` at the chosen depth, and
+       ``scripts/bench_depth.sh`` recording a lower depth to show the rate
+       falling with depth.
+     - not yet run
+   * - R9
+     - Idle bank repeating its last read. A clock-gated issue register
+       held chip enable high on an idle bank. The SRAM read again in
+       every idle cycle and pushed duplicate words into the queue.
+     - medium
+     - Chip enable, write enable and tag valid are ungated flops cleared
+       in any cycle without a grant. Only row, tag and data are gated.
+     - Testbench run ``test=one_word``. A one-word read is followed by
+       idle cycles, and assertions check that one word is delivered and
+       that queue occupancy stays within ``QUEUE_DEPTH``.
+     - not yet run
+   * - R10
+     - ECO figures that cannot be stated. The ECO's 10 ps hold
+       uncertainty and 110 ps transition could not be set in a
+       configuration that includes the base limits, since an included
+       value cannot be overridden.
+     - high
+     - The ECO has its own configuration, with the same limits and a
+       ``[frozen]`` table. Its own constraint files set 10 ps and 110 ps,
+       which the slack and electrical checks apply, and a project check
+       holds those files to the figures.
+     - ECO sign-off configuration, and the project check on the ECO
+       constraint files seen to fail on a file left at the base figures.
+       The check is not yet written.
+     - not yet run
+   * - R11
+     - Cell limit passing three times the planned size. The cell limit of
+       96,000 lets the size check pass up to 144,000 cells, against about
+       48,000 planned.
+     - medium
+     - None. The limit is a ceiling at twice the planned size because
+       synthesis settings alone move the count by half. The placed count
+       is compared with the planned size by the project's own report.
+     - Cell count at the first synthesis and the first placement.
+     - not yet run

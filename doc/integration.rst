@@ -1,0 +1,191 @@
+.. ====================================================================
+.. integration.rst   Notes for placing huchen_vrf in the chip
+.. ====================================================================
+
+=============================
+Huchen-VRF integration notes
+=============================
+
+1 Block
+=======
+
+``huchen_vrf`` is a flat ASAP7 hard block, one per core, with eight
+``fakeram_256x128`` macros inside. Its planned core is about 210 x 175 um
+(Huchen-VRF specification, section 5.1), and its final outline is set at
+RTL freeze. Two revisions are delivered. The ECO revision has the same
+outline, pins, macros and clock tree as the base revision and differs only
+in added or resized buffers. The parent can place either one in the same
+site.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power. The
+parent therefore routes no signal across the block. The one signal that
+has to cross it, the refill bus, passes through inside (section 5).
+
+2 Pins
+======
+
+The block has 2,068 signal pins. Their groups are listed below by edge, in
+order along the edge, west and east edges from north to south and north
+and south edges from west to east. Each group has its own stretch of the
+edge, and the pin placer orders the pins within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 10 20
+
+   * - Edge
+     - Order
+     - Pins
+     - Layers
+   * - West
+     - Beside the north band: ``seq_rd0_*``, ``seq_rd1_*``, ``seq_rd2_*``,
+       ``seq_wx_*`` with ``seq_wx_done``, ``seq_wl_*`` with
+       ``seq_wl_done``. No pins beside the macro row. Beside the south
+       band: ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,
+       ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
+       ``scan_out[15:0]``.
+     - 266
+     - M4, M6
+   * - East
+     - Beside the north band: ``ex_wr_valid``, ``ex_wr_ready``,
+       ``ex_wr_data``. Beside the south band: ``ex_rd0_*``,
+       ``ex_rd1_*``, ``ex_rd2_*``, each as ``valid``, ``ready``,
+       ``data``.
+     - 520
+     - M4, M6
+   * - North
+     - ``bus_in[575:0]`` over the bus strip (about 70 to 120 um from the
+       west edge of the core at the planned outline), then
+       ``ld_wr_valid``, ``ld_wr_ready``, ``ld_wr_data`` east of it.
+     - 706
+     - M5, M7
+   * - South
+     - ``bus_out[575:0]``, each bit at the x of the same bit of
+       ``bus_in``.
+     - 576
+     - M5, M7
+
+The exact pin positions are in the LEF view and the pin order file
+(section 8). Ports, widths and functions are given in the Huchen-VRF
+interface specification, section 2.
+
+3 Clocks and port budgets
+=========================
+
+``clk`` runs at 800 MHz and ``pclk`` at 100 MHz, asynchronous to each
+other. In the shift mode both run at 100 MHz with ``scan_en`` and
+``test_mode`` high. The outside delays of each port group, which are the
+parent's share of each port path, are given in the Huchen-VRF
+specification, section 8.2. An input delay is the time that the parent may
+spend before the pin, and an output delay the time that it has after the
+pin, both counted from the mean ``clk`` (or ``pclk``) arrival at the
+block's registers. The block's budgets hold only for a driver at least as
+strong as ``BUFx4_ASAP7_75t_L`` and a load of at most 10 fF on each pin.
+
+The insertion delay from the ``clk`` pin to the block's registers will be
+in the Liberty views. The parent should deliver ``clk`` at the block's pin
+that much earlier than at its own registers on the same paths. The refill
+bus and the load write port, which have the longest outside delays, count
+on this most.
+
+4 Reset behaviour
+=================
+
+The port view of both resets is in the Huchen-VRF interface specification,
+section 6. The points below matter to the parent.
+
+* Each reset is applied inside the block at edges of its own clock, so
+  ``clk`` must run while ``rst_n`` is low and ``pclk`` while ``presetn``
+  is low.
+* The handshake outputs fall without a clock once their reset falls.
+  They fall less than one core period after the reset pin (Huchen-VRF
+  specification, section 2.1).
+* Either reset alone leaves the other domain running. A core reset keeps
+  the register contents in the banks.
+* In ``test_mode`` each reset input drives its domain directly, without
+  its synchronizer.
+* The refill bus has no reset (section 5).
+
+5 Refill bus
+============
+
+``bus_out`` equals ``bus_in`` of exactly two ``clk`` cycles earlier. The
+two stages of 576 flops have no enable, no reset and no logic, and keep
+passing data while either reset is asserted. After power-up ``bus_out`` is
+unknown until two ``clk`` edges have passed, and the parent must not use
+it before then.
+
+Inside the block the bus runs on M5 and M7 over the bus channel and the
+backs of the two macros beside it, a strip about 50 um wide. Each
+``bus_out`` bit leaves the south edge at the x at which its ``bus_in`` bit
+enters the north edge, so blocks stacked north to south connect with
+straight wires.
+
+6 Power pins
+============
+
+``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
+block's M8 and M9 mesh, and the parent connects to them on M9 over the
+whole block. The mesh pitch and offset are in the LEF view, and the
+parent's M9 straps must land on the block's.
+
+7 Static drop budget
+====================
+
+The static drop limit of the Huchen-VRF specification, section 5.8, is
+taken here as counted from the chip's supply to a cell's rail. The
+parent's drop from the supply to the block's M9 pins and the block's drop
+from its pins to its rails add, and the limit is shared out between them.
+The split assumed is below.
+
+=============================================  ==========  ==========
+Level                                          Share       Drop
+=============================================  ==========  ==========
+Block, from its M9 pins to the cell rails      2%          14 mV
+Parent, from the supply to the block's pins    1%          7 mV
+Total                                          3%          21 mV
+=============================================  ==========  ==========
+
+The block takes the larger share because its path holds most of the
+resistance. Its current passes down the via stacks from M9 to M1 and along
+the thin M1 and M2 rails, and the eight SRAMs put 32 mW into one 84 um row
+across the middle. The parent's path runs on its top layers, and the
+block's pins cover its whole area. The parent reaches them with short M9
+spans. The block is held to its 2% by a tightened drop limit in its own
+sign-off configuration. A parent whose grid cannot hold 7 mV over the
+block has to be agreed before the block's grid is frozen.
+
+8 Views
+=======
+
+``make handoff`` builds the views below for both revisions, under
+``build/handoff/base/`` and ``build/handoff/eco/``.
+
+==========================  ==============================================
+File                        Content
+==========================  ==============================================
+``huchen_vrf.gds``          Layout with the SRAM layouts merged
+``huchen_vrf.lef``          Abstract: outline, signal pins, M1 to M7
+                            blocked, ``VDD`` and ``VSS`` pins on M8 and M9
+``huchen_vrf_SS.lib``       Timing at SS, 0.63 V, 100 C
+``huchen_vrf_TT.lib``       Timing at the typical corner
+``huchen_vrf_FF.lib``       Timing at FF, for hold
+``huchen_vrf.v``            Final netlist with scan
+``huchen_vrf.spef``         Parasitics of the routed block
+``huchen_vrf_func.sdc``     Constraints of the functional mode
+``huchen_vrf_shift.sdc``    Constraints of the shift mode
+``huchen_vrf.pins``         Pin order: name, edge, layer and position
+==========================  ==============================================
+
+No port path passes an SRAM. The Liberty views therefore do not rest on
+the SRAM's typical-only view. Figures inside the block that do rest on it
+are marked as estimates in the run records.
+
+9 Not yet delivered
+===================
+
+No view has been built. The RTL is not frozen and no synthesis or layout
+has run. The outline, the pin positions, the clock insertion delay and
+every Liberty figure are still unknown. The ECO revision follows the base
+sign-off. The pin order of section 2 and the drop split of section 7 are
+the block's plan and hold until the parent asks for a change.
