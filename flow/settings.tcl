@@ -1,0 +1,95 @@
+# ======================================================================
+# settings.tcl   Layout settings of huchen_vrf by stage
+# ======================================================================
+
+set design           huchen_vrf
+set results          $::env(PNR_DIR)
+set reports          $::env(PNR_DIR)/reports
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+set platform         $::env(FLOW_HOME)/platforms/asap7
+set site_name        asap7sc7p5t
+set tap_master       TAPCELL_ASAP7_75t_L
+set sram_master      fakeram_256x128
+set vt_flavors       {L SL}
+set slvt_cells       *_ASAP7_75t_SL
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set clock_rc_layer   M5
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set core_utilization 0.50
+set core_aspect      1.2
+set core_margin      2.16
+set macro_grid_y     2.16
+set bank_channel     10.0
+set bank_channel_min 6.0
+set bus_channel      16.0
+set east_strip_min   14.0
+set macro_halo_x     1.0
+set macro_halo_y     1.08
+set tap_distance     25
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+set pin_layers_h     {M4 M6}
+set pin_layers_v     {M5 M7}
+set pin_corner_gap   3.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+#                    width  spacing  pitch  offset
+set rail_width       0.018
+set strap_m5         {0.120  0.072    5.40   0.300}
+set strap_m6         {0.288  0.096    5.40   0.513}
+set sram_strap_m5    {0.120  0.072    8.64   2.000}
+set mesh_m8          {0.800  0.800   21.60   2.605}
+set mesh_m9          {1.600  1.600   21.60   4.000}
+set sram_grid_halo   0.5
+set cut_pitch_stack  0.114
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+set gpl_density      0.60
+set gpl_seed         1
+
+# ----------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------
+set slew_margin      20
+set cap_margin       20
+set setup_margin     0.0
+set slvt_share_max   0.28
+
+# ----------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------
+proc load_libraries {} {
+  global platform vt_flavors sram_master
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$sram_master.lef
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+    }
+  }
+  read_liberty $platform/lib/NLDM/$sram_master.lib
+}
+
+proc set_wire_estimates {} {
+  global platform clock_rc_layer signal_layers clock_layers
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_rc_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
