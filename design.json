@@ -59,13 +59,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=latency",
       "+test=table_write",
       "+test=illegal",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_pulse",
-      "+test=one_word"
+      "+test=one_word",
+      "+test=regmap"
     ]
   },
   "spec": "doc/plan.rst",
