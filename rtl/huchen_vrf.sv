@@ -3,7 +3,7 @@
 // ====================================================================
 
 module huchen_vrf #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
