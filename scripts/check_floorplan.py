@@ -486,6 +486,21 @@ def check_chains(design, library, chain_file, report):
         return clock_of[component]
 
     scan_flops = {name for name, entry in design.components.items() if re.match(r"^SDF[HL]x", entry["master"])}
+
+    # Repair can put buffers and inverters between a QN and the next SI.
+    def scan_inputs(net):
+        found, nets, visited = [], [net], set()
+        while nets and len(visited) < 64:
+            current = nets.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for component, pin in netlist.loads.get(current, []):
+                if pin == "SI" and component in scan_flops:
+                    found.append(component)
+                elif pin == "A" and component != "PIN" and re.match(r"^(BUF|HB|INV)", netlist.master(component)):
+                    nets.append(netlist.net(component, "Y"))
+        return found
     plain_flops = [name for name, entry in design.components.items() if re.match(r"^DFF", entry["master"])]
     chains = {}
     problems = []
@@ -494,8 +509,7 @@ def check_chains(design, library, chain_file, report):
         net = design.pins.get(f"scan_in[{chain}]", {}).get("net")
         order = []
         while net is not None:
-            next_flops = [component for component, pin in netlist.loads.get(net, [])
-                          if pin == "SI" and component in scan_flops]
+            next_flops = scan_inputs(net)
             if len(next_flops) > 1:
                 problems.append(f"chain {chain} forks after position {len(order) - 1}")
                 break
@@ -516,7 +530,7 @@ def check_chains(design, library, chain_file, report):
                 if component == order[-1] and pin == "QN":
                     end = net_back
                     break
-                if component is None or component == "PIN" or not re.match(r"^(BUF|HB)", netlist.master(component)):
+                if component is None or component == "PIN" or not re.match(r"^(BUF|HB|INV)", netlist.master(component)):
                     break
                 net_back = netlist.net(component, "A")
         if end is None:
