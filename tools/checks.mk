@@ -1,0 +1,121 @@
+# ===========================================================================
+# checks.mk   Size, port skew and four-state reset checks
+# ===========================================================================
+
+BUILD         ?= build/huchen_vrf
+PNR_DIR       ?= $(BUILD)/pnr
+NETLIST       ?= $(BUILD)/synth/huchen_vrf.v
+SDC           ?= constraints/huchen_vrf_func.sdc
+CHECKS_DIR    ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+
+# Hold buffers are judged only after the clock tree, so give TARGETS_SKIP=
+# with a routed DEF.
+TARGETS_DEF   ?= $(PNR_DIR)/place.def
+TARGETS_SKIP  ?= hold=placed before the clock tree, which hold repair follows
+SKEW_DEF      ?= $(PNR_DIR)/cts.def
+SKEW_SPEF     ?=
+
+CHECK_KIT     := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS    := $(addprefix --lef ,$(wildcard $(CHECK_KIT)/lef/*.lef))
+CHECK_TIMER   := laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
+XPROP_SIM     := poppy sim --top xprop_tb -nospecify --seed 1 --threads $(CHECK_THREADS)
+XPROP_RTL     := $(sort $(wildcard rtl/*.sv))
+
+# The kit's cell models are written for each Vt that a design names, as
+# for the scan shift run. The RTL needs them for its clock gate cell.
+define cell_models
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift, pathlib; \
+	  scan_shift.write_models(sys.argv[1], sys.argv[2], pathlib.Path(sys.argv[3]))' \
+	  $(CHECK_KIT)/verilog/stdcell $(1) $(2)
+endef
+
+# Runs the simulation into LOG and passes only on its verdict line.
+define run_xprop
+	$(XPROP_SIM) $(1) > $(2) 2>&1; status=$$?; \
+	  grep -h 'xprop: ' $(2) | tail -n 1; \
+	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $(2); then echo "see $(2)"; exit 1; fi
+endef
+
+.PHONY: check-targets check-targets-selftest port-skew port-skew-selftest \
+        xprop-rtl xprop-netlist xprop-selftest project-checks
+
+project-checks: check-targets check-targets-selftest port-skew-selftest \
+                xprop-rtl xprop-netlist xprop-selftest
+
+# ---------------------------------------------------------------------------
+# Size targets
+# ---------------------------------------------------------------------------
+# The DEF is read where it lies and is no prerequisite, so that no layout
+# stage is started from here. A missing DEF fails the check.
+check-targets:
+	python3 scripts/check_targets.py --def $(TARGETS_DEF) $(CHECK_LEFS) \
+	  $(if $(TARGETS_SKIP),--skip "$(TARGETS_SKIP)")
+
+TARGETS_CASES := $(CHECKS_DIR)/selftest/targets
+check-targets-selftest:
+	python3 tests/cases/targets/make_cases.py $(TARGETS_CASES)
+	python3 scripts/check_targets.py --def $(TARGETS_CASES)/good.def $(CHECK_LEFS) --planned-cells 400
+	for case in utilization aspect slvt hold cells; do \
+	  if python3 scripts/check_targets.py --def $(TARGETS_CASES)/bad_$$case.def $(CHECK_LEFS) \
+	      --planned-cells 400 > $(TARGETS_CASES)/bad_$$case.log; then \
+	    echo "check_targets passed bad_$$case.def"; exit 1; fi; \
+	  grep "^FAIL  $$case " $(TARGETS_CASES)/bad_$$case.log || exit 1; \
+	done
+	if python3 scripts/check_targets.py --def $(TARGETS_CASES)/bad_master.def $(CHECK_LEFS) \
+	    > $(TARGETS_CASES)/bad_master.log; then echo "check_targets passed an unknown master"; exit 1; fi
+	grep '^FAIL  read' $(TARGETS_CASES)/bad_master.log
+	python3 scripts/check_targets.py --def $(TARGETS_CASES)/bad_hold.def $(CHECK_LEFS) --planned-cells 400 \
+	  --skip "hold=placed before the clock tree" | grep '^N/A   hold '
+	@echo "check_targets fails every bad case on its own item, as it must"
+
+# ---------------------------------------------------------------------------
+# Port register skew
+# ---------------------------------------------------------------------------
+port-skew:
+	@mkdir -p $(CHECKS_DIR)/port_skew
+	SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SDC=$(SDC) PNR_DIR=$(CHECKS_DIR)/port_skew \
+	  $(CHECK_TIMER) -log $(CHECKS_DIR)/port_skew/port_skew.log scripts/port_skew.tcl \
+	  > $(CHECKS_DIR)/port_skew/port_skew.out 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^ +[-+][0-9]|^port_skew' $(CHECKS_DIR)/port_skew/port_skew.out; \
+	  if [ $$status -ne 0 ]; then tail -n 3 $(CHECKS_DIR)/port_skew/port_skew.out; exit 1; fi
+
+SKEW_CASES := $(CHECKS_DIR)/selftest/port_skew
+port-skew-selftest:
+	python3 tests/cases/port_skew/make_case.py $(SKEW_CASES)
+	$(MAKE) --no-print-directory port-skew SKEW_DEF=$(SKEW_CASES)/balanced.def SKEW_SPEF= \
+	  SDC=tests/cases/port_skew/case.sdc CHECKS_DIR=$(SKEW_CASES)/balanced
+	if $(MAKE) --no-print-directory port-skew SKEW_DEF=$(SKEW_CASES)/skewed.def SKEW_SPEF= \
+	    SDC=tests/cases/port_skew/case.sdc CHECKS_DIR=$(SKEW_CASES)/skewed; then \
+	  echo "port_skew passed the skewed tree"; exit 1; fi
+	grep -q '^port_skew: FAIL' $(SKEW_CASES)/skewed/port_skew/port_skew.out
+	@echo "port_skew fails on the skewed tree, as it must"
+
+# ---------------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------------
+# The bank model starts unknown in every row. Rows that are read before
+# they are written carry unknown data through the read path, which the
+# run keeps on purpose.
+xprop-rtl:
+	@mkdir -p $(CHECKS_DIR)/xprop
+	$(call cell_models,rtl/vrf_clock_gate.sv,$(CHECKS_DIR)/xprop/cells_rtl.v)
+	$(call run_xprop,tb/xprop_tb.sv tb/fakeram_256x128.sv $(CHECKS_DIR)/xprop/cells_rtl.v $(XPROP_RTL),$(CHECKS_DIR)/xprop/rtl.log)
+
+xprop-netlist:
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@test -f $(NETLIST) || { echo "xprop: FAIL, no netlist $(NETLIST)"; exit 1; }
+	$(call cell_models,$(NETLIST),$(CHECKS_DIR)/xprop/cells_netlist.v)
+	$(call run_xprop,tb/xprop_tb.sv tb/fakeram_256x128.sv $(CHECKS_DIR)/xprop/cells_netlist.v $(NETLIST),$(CHECKS_DIR)/xprop/netlist.log)
+
+XPROP_CASE := $(CHECKS_DIR)/selftest/xprop
+xprop-selftest:
+	@mkdir -p $(XPROP_CASE)
+	python3 tests/cases/xprop/make_case.py rtl $(XPROP_CASE)/rtl
+	$(call cell_models,rtl/vrf_clock_gate.sv,$(XPROP_CASE)/cells_rtl.v)
+	if $(XPROP_SIM) tb/xprop_tb.sv tb/fakeram_256x128.sv $(XPROP_CASE)/cells_rtl.v \
+	    $(XPROP_CASE)/rtl/*.sv > $(XPROP_CASE)/sim.log 2>&1; then \
+	  echo "xprop passed a write buffer without reset"; exit 1; fi
+	grep -m 3 '^XPROP FAIL.*unknown.*ex_wr_ready' $(XPROP_CASE)/sim.log
+	grep -q 'xprop: FAIL' $(XPROP_CASE)/sim.log
+	@echo "xprop fails on the unreset write buffer, as it must"
