@@ -198,6 +198,13 @@ figure is five cycles, with the word taken at the sixth edge. Later words
 of a command follow at one word per cycle when no other port contends
 for their banks.
 
+Commands on one port follow each other without a gap. When the next
+command is already in its buffer, its first bank access takes place in
+the cycle after the last access of the previous command, provided that
+no other port contends for the bank and, on a write port, that the word
+has been in the write buffer for a cycle. A stream of commands therefore
+moves one word per cycle on each port, as a single long command would.
+
 ``bus_out`` equals ``bus_in`` of exactly two cycles earlier, at
 every edge and in every reset state.
 
