@@ -1,0 +1,30 @@
+.. ====================================================================
+.. runs.rst   Table of layout and sign-off runs
+.. ====================================================================
+
+==========
+Run table
+==========
+
+Every run that decided something is listed below, with the commit it ran
+on and a record of its cause and outcome. Slack is in ps at the slow
+corner with 5% derates and the specification's uncertainties. Hold is
+the worst hold slack at the fast corner. Area is the standard-cell area
+without taps and macros. A dash means that the stage did not produce the
+figure.
+
+=====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
+Run    Commit   Stage reached        WNS       TNS       Hold      Overflow  DRC    Area (um2)  Record
+=====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
+r01    d2ba949  synthesis, depth     +14 to    0         --        --        --     --          r01_synth_depth.rst
+                6 to 12              +37 (1)
+r02    e06a54f  detailed placement   +268.9    0         -- (2)    0 (3)     --     5,642       r02_place_depth12.rst
+=====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
+
+Notes on the table:
+
+1. The synthesis estimate of the layout (wires, clock tree and port
+   buffers), not a placed figure.
+2. Clocks are ideal before the tree and hold is not repaired at this
+   stage.
+3. A trial global route at the end of placement, not a routing stage.
