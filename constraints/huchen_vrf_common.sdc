@@ -109,9 +109,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is bounded in the same way on its paths into registers. Its
-# only combinational path to the APB outputs runs through the hazard-free
-# reset bypass mux, where test_mode masks it, and the 4500 ps output
-# budget could not fit inside a 1250 ps bound.
+# paths to the APB outputs, through the clear arc of the synchronizer and
+# the pready gate, are left out of the bound, because the 4500 ps output
+# budget of pclk cannot fit inside 1250 ps.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn] -to [all_registers]
 
 # No hold check from presetn

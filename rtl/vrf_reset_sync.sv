@@ -24,7 +24,23 @@ module vrf_reset_sync (
     end
   end
 
-  // test mode passes the raw reset through
-  assign rst_n_out = test_mode ? arst_n : stage2;
+  // Test bypass from kit cells
+  // A mux written in RTL was built with a redundant arst_n & stage2 term,
+  // which let the raw reset reach every register in the functional mode.
+  // The AND-OR cell keeps arst_n behind test_mode alone.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
