@@ -70,6 +70,14 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# The reset synchronizers' bypass cells must not be rebuilt as a mux with
+# a redundant term, which would let the raw reset past test_mode.
+set bypass_cells [get_cells -hierarchical {*.u_bypass *.u_test_inv}]
+if {[llength $bypass_cells] != 6} {
+    error "expected the bypass cells of three reset synchronizers, found [llength $bypass_cells]"
+}
+set_dont_touch $bypass_cells
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------
