@@ -111,6 +111,56 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 # ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted at once and released through the two-flop synchronizers u_core_reset (clk) and u_core_flag (pclk)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted at once and released through the two-flop synchronizer u_apb_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_cfg.ack"]
+reason = "request and acknowledge of the four-phase configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+reason = "the core's synchronized reset, taken into the APB domain by u_core_flag as the core-in-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.write_hold", "u_apb.word_hold", "u_apb.wdata_hold"]
+reason = "held by the APB side from before the request rises until the acknowledge falls, and copied by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.read_data"]
+reason = "held by the core while the acknowledge is high, and taken by the APB side on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register holds bits above 10, and unused register bits read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits 1:0 are ignored, and no register holds write data bits above 10"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
