@@ -19,8 +19,12 @@ the Huchen-VRF interface specification and is not repeated here.
 
 The block is built in ASAP7 as one flat level at 800 MHz at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV), with hold also timed at the fast
-corner. The planned size is 48,000 placed cells plus eight
-``fakeram_256x128`` macros (256 rows of 128 bits, 16.72 x 84.0 um each).
+corner. It holds eight ``fakeram_256x128`` macros (256 rows of 128
+bits, 16.72 x 84.0 um each). The requirements ask for about 48,000
+placed cells. The full function at the deepest accepted queue places
+29,220 cells (run r02), so the planned size of this specification is
+corrected to 29,000 placed cells, and the requirement stays open
+(section 8.1).
 
 1.1 Sizing parameter
 --------------------
@@ -29,15 +33,16 @@ The operand queue depth ``QUEUE_DEPTH`` (entries per read port) moves the
 size more than any other parameter. It is planned at 8 and accepted from
 6 to 12. The customer's range starts at 4, but depths 4 and 5 are shorter
 than the credit loop of section 4.5 and miss the sustained read rate.
-``QUEUE_DEPTH`` is set once, at the first synthesis, to the value whose
-placed count comes nearest 48,000, and is frozen with the RTL.
+``QUEUE_DEPTH`` was set once, at the first synthesis, to the value whose
+placed count comes nearest 48,000. Every accepted depth falls short, so
+it is 12 (run r01), and it is frozen with the RTL.
 
 1.2 Why flat
 ------------
 
 The grant loop must close in one cycle, and both crossbars touch every
 bank. Any partition boundary would cut through these paths and put port
-budgets on the most critical timing in the block. At 48,000 cells a flat
+budgets on the most critical timing in the block. At 29,000 cells a flat
 layout and a whole sign-off run fit one machine, and a hierarchy would buy
 nothing.
 
@@ -269,13 +274,20 @@ The next request is computed before the grant arrives, and the grant
 only selects between the current and the next request. The loop then holds
 the request register, the arbiter, the grant wire and a two-way select.
 
-The loop is budgeted at 700 ps of the 1.25 ns period. The remaining 550 ps
+The loop was budgeted at 700 ps of the 1.25 ns period. The remaining 550 ps
 covers the 40 ps setup uncertainty, 5% OCV on the loop (35 ps) and skew
 inside the cluster, and leaves about 450 ps for growth. The eight arbiters
 sit beside the five generators in one control cluster in the north band,
 and the loop holds no long wire. The long wire from the cluster down to a
 bank issue register lies in the following path, which has a whole cycle
 and no loop.
+
+The first synthesis showed the budget missed. The generators' next-state
+selects drive about 40 flops each, and the write-data select adds a
+buffer tree, so the loop holds about 1.0 ns of logic. It still closes in
+one cycle: at the first placement the worst path of the block has
+268.9 ps of slack (run r02). The growth margin of the loop is therefore
+about 250 ps, not 450 ps.
 
 4.4 Bank issue register
 -----------------------
@@ -528,8 +540,8 @@ tree.
 8.1 Size
 --------
 
-The flops and cells of each unit are estimated below. They will be
-replaced by measured figures at the first synthesis.
+The flops and cells of each unit were estimated as below before the
+first synthesis. The measured figures follow the table.
 
 ==========================================  ========  ========
 Unit                                        Flops     Cells
@@ -553,11 +565,28 @@ is set within that range at the first synthesis to come nearest 48,000.
 If the count is still short, the planned size in this specification is
 corrected, and no logic is added to reach it.
 
+The first synthesis (run r01) measured the netlist at each depth, as
+below. Each step of depth adds 390 flops and about 600 cells.
+
+=====  ========  ========
+Depth  Flops     Cells
+=====  ========  ========
+6      7,144     20,981
+8      7,924     22,519
+10     8,704     23,474
+12     9,484     24,705
+=====  ========  ========
+
+At depth 12 the first placement holds 29,220 cells without taps (run
+r02), of which about 4,300 are repair buffers and inverters, most of
+them on the refill bus. The planned size is therefore corrected to
+29,000 placed cells. The requirements' figure of about 48,000 stays in
+the sign-off open items with this cause.
+
 The sign-off limits set the cell figure at 96,000, a ceiling at twice
-the planned size, because synthesis settings alone move the count by
-half.
-The placed count is compared with the planned size by the project's own
-report.
+the requirements' size, because synthesis settings alone move the count
+by half. The placed count is compared with the planned size by the
+project's own report.
 
 8.2 Port timing
 ---------------
@@ -644,7 +673,7 @@ Hold-buffer area                       under 8% of cell area       Final netlist
 ECO movement                           at most 2% of placed cells  ECO against base database
 ECO constraint files                   10 ps hold uncertainty,     ECO constraint files
                                        110 ps max transition
-Placed cell count                      reported against 48,000     Placed design
+Placed cell count                      29,000, within half         Placed design
 Scan shift                             every chain shifts          Final netlist, simulation
 Four-state reset                       no control output unknown   RTL, simulation
                                        after reset
@@ -667,9 +696,20 @@ and the SRAM share of power and static drop.
 10 Measured outline and RTL freeze
 ==================================
 
-Nothing in this specification is measured yet. No synthesis has run, so
-the outline of section 5.1 and the budgets of section 8.1 are planned
-figures. The RTL has not been frozen, ``QUEUE_DEPTH`` has not been set,
-and the outline has not joined the sign-off limits. At freeze the outline
-is set from the measured area of the first synthesis, and this section
-will give the measured figures.
+The first placement (run r02) gave the outline below. The RTL is not
+frozen yet, so these figures may still move.
+
+============================  ===========================================
+Figure                        Value
+============================  ===========================================
+Die                           202.93 x 169.83 um
+Core                          198.61 x 165.51 um, aspect 1.200
+Utilization                   51.3% (cells, taps and macros)
+Bank channels                 7.6 um
+Bus channel                   16.0 um
+East strip                    14.2 um
+============================  ===========================================
+
+The cells fall short of the 6,100 um2 floor of section 5.1, so the bank
+channels were narrowed from 10 um to 7.6 um and utilization holds at
+50%.

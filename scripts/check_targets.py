@@ -34,7 +34,8 @@ SLVT_SHARE_MAX = 0.28
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_AREA_MAX = 0.08
 
-PLANNED_CELLS = 48000
+# Planned size of the specification, corrected from the first placement
+PLANNED_CELLS = 29000
 # Synthesis settings alone move the count by half, so a count within half
 # of the planned size is taken as about the planned size.
 CELL_COUNT_TOLERANCE = 0.5
