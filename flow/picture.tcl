@@ -9,10 +9,12 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros without the grid, so that the bank row and the bands
-# read at this size.
+# Cells and macros without the supply nets, so that the bank row and the
+# bands read at this size.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend options -display_option [list Layers/$layer false]
+foreach kind {Power Ground} {
+  lappend options -display_option [list Nets/$kind false]
 }
-save_image -width 800 {*}$options $::env(PICTURE)
+# The viewer leaves out cells narrower than a pixel, so the scale is set
+# per um: 0.25 um a pixel gives about 800 pixels across this die.
+save_image -resolution 0.25 {*}$options $::env(PICTURE)
