@@ -50,7 +50,7 @@ that test or run has been made yet.
        operation's ``rd0`` and ``rd1`` commands and its ``rd2`` and ``wx``
        commands, and ``ready`` and the new table must follow within a
        bound.
-     - not yet run
+     - passes, bench at 2ad6aa5
    * - R2
      - Write data out of step after an illegal or zero-count command. Such
        a command made no access and moved no words, so a ``wx`` command
@@ -63,7 +63,7 @@ that test or run has been made yet.
      - Testbench run ``test=illegal``. Illegal and zero-count commands are
        interleaved with legal ones on every port, and the next command's
        data and every ``done`` are checked.
-     - not yet run
+     - passes, bench at 2ad6aa5
    * - R3
      - Handshake completed at the reset edge. With a purely synchronous
        reset, ``ready`` and ``valid`` stayed high until the first edge
@@ -77,7 +77,7 @@ that test or run has been made yet.
        reset is asserted at several points within a cycle during traffic,
        an assertion checks that no handshake completes in reset, and an
        access follows in the first cycle after each reset ends.
-     - not yet run
+     - passes, bench at 2ad6aa5
    * - R4
      - Short core reset during an APB write. The core applied the write
        after its reset, while the ``pclk`` side, seeing the reset late,
@@ -90,7 +90,7 @@ that test or run has been made yet.
      - Testbench run ``test=reset_pulse``. Pulses of ``rst_n`` from 8 to
        20 ns are swept across an APB write, and the entry read back is
        compared with ``apb_pslverr``.
-     - not yet run
+     - passes, bench at 2ad6aa5
    * - R5
      - Bus bits spilled over a macro with a slow edge. The 16 um bus
        channel has 583 M5 and M7 tracks, about 510 after straps, for 576
@@ -113,7 +113,7 @@ that test or run has been made yet.
        50% is listed with its cause.
      - Floorplan check in CI (``scripts/check_floorplan.py``) on the east
        strip, taps and utilization, and the outline set at RTL freeze.
-     - not yet run
+     - passes on r02
    * - R7
      - Read crossbar crossing the bus twice. With the whole read crossbar
        west of the bus, read data from B4 to B7 crossed the bus westward
@@ -123,7 +123,7 @@ that test or run has been made yet.
        queue, so 384 wires cross the bus once.
      - First full routing pass: global-route congestion over the bus strip
        in the south band. Placement: read crossbar slack.
-     - not yet run
+     - slack at r02; congestion not yet run
    * - R8
      - Read rate below 0.9 at a shallow queue. The credit loop is five or
        six cycles, so at a depth of 4 the read rate is 0.67 to 0.80.
@@ -132,7 +132,7 @@ that test or run has been made yet.
      - Testbench run ``test=workload`` at the chosen depth, and
        ``scripts/bench_depth.sh`` recording a lower depth to show the rate
        falling with depth.
-     - not yet run
+     - run, see r01 and the bench
    * - R9
      - Idle bank repeating its last read. A clock-gated issue register
        held chip enable high on an idle bank. The SRAM read again in
@@ -143,7 +143,7 @@ that test or run has been made yet.
      - Testbench run ``test=one_word``. A one-word read is followed by
        idle cycles, and assertions check that one word is delivered and
        that queue occupancy stays within ``QUEUE_DEPTH``.
-     - not yet run
+     - passes, bench at 2ad6aa5
    * - R10
      - ECO figures that cannot be stated. The ECO's 10 ps hold
        uncertainty and 110 ps transition could not be set in a
@@ -167,4 +167,80 @@ that test or run has been made yet.
        synthesis settings alone move the count by half. The placed count
        is compared with the planned size by the project's own report.
      - Cell count at the first synthesis and the first placement.
-     - not yet run
+     - run, r01 and r02
+
+3 Results
+=========
+
+The runs that cover the findings gave the figures below.
+
+=======  ==============================================================
+Finding  Result
+=======  ==============================================================
+R1-R4    Every bench run passes, with the checks of each finding in
+         force at every edge (bench at commit 2ad6aa5 and later).
+R6       The floorplan check passes on the placed design of run r02:
+         utilization 51.3%, aspect 1.200, macro row, keep-outs, pin
+         edges, 16 chains and layers.
+R7       At the first placement no path of the read crossbar is among
+         the worst; the worst path of the block has 268.9 ps of slack
+         (run r02). Congestion over the bus strip waits for routing.
+R8       The workload run gives 1.000 words per read port per cycle at
+         depth 12, and ``scripts/bench_depth.sh 4`` gives 0.800, under
+         the 0.9 goal, as the credit loop predicts.
+R9       ``test=one_word`` passes: one word and no second ``valid``.
+R11      The netlist holds 24,705 cells at depth 12 (run r01) and the
+         placed design 29,220 (run r02), against about 48,000 in the
+         requirements. The planned size is corrected to 29,000.
+=======  ==============================================================
+
+4 Later findings
+================
+
+The findings below came from reports and from analysis after the
+review. They are listed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Run
+   * - L1
+     - Raw core reset reaching 1,079 registers. Synthesis built the
+       ``test_mode`` reset bypass as a mux with a redundant
+       ``rst_n`` AND ``stage2`` term, which case analysis on
+       ``test_mode`` does not block, so ``rst_n`` reached every
+       register with a synchronous reset.
+     - medium
+     - The bypass is built from an INV and an AO22 cell in
+       ``vrf_reset_sync``, held through synthesis.
+     - The crossing check of the sign-off command.
+     - passes on the placed design
+   * - L2
+     - Request lost in test mode. With ``test_mode`` high the reset
+       bypass removes the synchronizer delay. A ``rst_n`` pulse that
+       covers one ``clk`` edge and ends just before a ``pclk`` edge,
+       with a posted write between its hold and its request, leaves the
+       request untaken, and STATUS.PENDING stays high.
+     - low
+     - None. Test mode is no functional mode, and the shift mode holds
+       ``rst_n`` high. Found by analysis of a surviving mutant (the
+       first stage of the request synchronizer left without reset).
+     - Analysis only, not simulated.
+     - not run
+   * - L3
+     - ``presetn`` to the APB outputs without a bound. The path through
+       the synchronizer's clear arc and the ``pready`` gate cannot take
+       a 1,250 ps bound under the 4,500 ps output budget of ``pclk``,
+       so it is left untimed.
+     - low
+     - None yet. The outputs fall within a few gate delays of
+       ``presetn`` in simulation.
+     - Bench run ``test=apb_reset`` checks the outputs 20 ps after the
+       reset falls.
+     - passes

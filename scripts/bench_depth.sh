@@ -33,13 +33,21 @@ if ! grep -Eq "parameter +int +QUEUE_DEPTH *= *$depth\b" "$top"; then
   exit 1
 fi
 
-# The sign-off tools model the clock gate cell from Liberty, so a plain
-# simulation model is written here for this build only.
+# The sign-off tools model the kit cells of the RTL from Liberty, so plain
+# simulation models are written here for this build only.
 cat > "$out/clock_gate_cell.sv" <<'EOF'
 module ICGx1_ASAP7_75t_L (input logic ENA, SE, CLK, output logic GCLK);
   logic enable_latched;
   always_latch if (!CLK) enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
+endmodule
+
+module INVx1_ASAP7_75t_L (input logic A, output logic Y);
+  assign Y = ~A;
+endmodule
+
+module AO22x1_ASAP7_75t_L (input logic A1, A2, B1, B2, output logic Y);
+  assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 EOF
 
