@@ -239,8 +239,8 @@ review. They are listed in the same way.
        a 1,250 ps bound under the 4,500 ps output budget of ``pclk``,
        so it is left untimed.
      - low
-     - None yet. The outputs fall within a few gate delays of
-       ``presetn`` in simulation.
+     - None yet. The path is a flop's clear arc and one gate, with no
+       logic that could lengthen it, but no timing check covers it.
      - Bench run ``test=apb_reset`` checks the outputs 20 ps after the
        reset falls.
      - passes
