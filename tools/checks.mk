@@ -23,7 +23,8 @@ XPROP_SIM     := poppy sim --top xprop_tb -nospecify --seed 1 --threads $(CHECK_
 XPROP_RTL     := $(sort $(wildcard rtl/*.sv))
 
 # The kit's cell models are written for each Vt that a design names, as
-# for the scan shift run. The RTL needs them for its clock gate cell.
+# for the scan shift run. The RTL needs them for its clock gate and reset
+# bypass cells.
 define cell_models
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift, pathlib; \
 	  scan_shift.write_models(sys.argv[1], sys.argv[2], pathlib.Path(sys.argv[3]))' \
@@ -99,7 +100,8 @@ port-skew-selftest:
 # run keeps on purpose.
 xprop-rtl:
 	@mkdir -p $(CHECKS_DIR)/xprop
-	$(call cell_models,rtl/vrf_clock_gate.sv,$(CHECKS_DIR)/xprop/cells_rtl.v)
+	cat $(XPROP_RTL) > $(CHECKS_DIR)/xprop/rtl_all.sv
+	$(call cell_models,$(CHECKS_DIR)/xprop/rtl_all.sv,$(CHECKS_DIR)/xprop/cells_rtl.v)
 	$(call run_xprop,tb/xprop_tb.sv tb/fakeram_256x128.sv $(CHECKS_DIR)/xprop/cells_rtl.v $(XPROP_RTL),$(CHECKS_DIR)/xprop/rtl.log)
 
 xprop-netlist:
