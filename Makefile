@@ -5,12 +5,14 @@
 BUILD   ?= build/huchen_vrf
 NETLIST ?= $(BUILD)/synth/huchen_vrf.v
 SDC     ?= constraints/huchen_vrf_func.sdc
-PNR_DIR  = $(BUILD)/pnr
-PICTURE  = doc/layout_placed.png
+PNR_DIR   = $(BUILD)/pnr
+FINAL_DIR = $(BUILD)/final
+PICTURE   = doc/layout_placed.png
+ROUTED_PICTURE = doc/layout_routed.png
 
-export BUILD NETLIST SDC PNR_DIR
+export BUILD NETLIST SDC PNR_DIR FINAL_DIR
 
-.PHONY: all synth floorplan gpl place ci-flow picture clean FORCE
+.PHONY: all synth floorplan gpl place cts route final ci-flow picture routed-picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -34,15 +36,21 @@ include $(wildcard tools/*.mk)
 # Layout stages
 # ----------------------------------------------------------------------
 CONSTRAINTS      = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
-FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/settings.tcl $(PNR_HOOKS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                    flow/pdn.tcl $(wildcard flow/scan_swap.tcl) $(CONSTRAINTS)
-GPL_INPUTS       = flow/settings.tcl flow/gpl.tcl $(wildcard flow/scan_stitch.tcl) $(CONSTRAINTS)
-PLACE_INPUTS     = flow/settings.tcl flow/place.tcl $(CONSTRAINTS)
+GPL_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/gpl.tcl $(wildcard flow/scan_stitch.tcl) $(CONSTRAINTS)
+PLACE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/place.tcl $(CONSTRAINTS)
+CTS_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/cts.tcl $(CONSTRAINTS) /opt/signoff/sdc.tcl
+ROUTE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/route.tcl $(CONSTRAINTS)
+GDS_INPUTS       = flow/gds.py
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/floorplan.def
 gpl: $(PNR_DIR)/gpl.def
 place: $(PNR_DIR)/place.def
+cts: $(PNR_DIR)/cts.def
+route: $(PNR_DIR)/route.def
+final: $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v $(FINAL_DIR)/huchen_vrf.gds
 ci-flow: gpl
 
 $(PNR_DIR)/floorplan.hash: FORCE
@@ -51,6 +59,12 @@ $(PNR_DIR)/gpl.hash: FORCE
 	$(call stamp,$(GPL_INPUTS),$(PNR_SETTINGS))
 $(PNR_DIR)/place.hash: FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_SETTINGS))
+$(PNR_DIR)/cts.hash: FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_SETTINGS))
+$(PNR_DIR)/route.hash: FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_SETTINGS))
+$(PNR_DIR)/gds.hash: FORCE
+	$(call stamp,$(GDS_INPUTS),$(GDS_SETTINGS))
 
 $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.hash $(NETLIST)
 	$(call run_pnr,floorplan)
@@ -63,13 +77,44 @@ $(PNR_DIR)/gpl.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/gpl.def ;
 $(PNR_DIR)/place.def: $(PNR_DIR)/place.hash $(PNR_DIR)/gpl.def
 	$(call run_pnr,place)
 
+$(PNR_DIR)/cts.def: $(PNR_DIR)/cts.hash $(PNR_DIR)/place.def
+	$(call run_pnr,cts)
+
+# The route stage writes the final DEF and netlist, and the routed DEF
+# last, so that a stopped run leaves no stale final files behind.
+$(PNR_DIR)/route.def: $(PNR_DIR)/route.hash $(PNR_DIR)/cts.def
+	@mkdir -p $(FINAL_DIR)
+	$(call run_pnr,route)
+
+$(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v: $(PNR_DIR)/route.def ;
+
 # ----------------------------------------------------------------------
-# Picture
+# GDS
+# ----------------------------------------------------------------------
+GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS    = $(GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_SETTINGS = $(shell klayout -v 2>/dev/null) $(GDS_CELLS)
+
+$(FINAL_DIR)/huchen_vrf.gds: $(PNR_DIR)/gds.hash $(FINAL_DIR)/huchen_vrf.def
+	@mkdir -p $(PNR_DIR)/logs
+	klayout -zz -rd def_file=$(FINAL_DIR)/huchen_vrf.def -rd out=$@ \
+	  -rd tech=$(GDS_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GDS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GDS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(GDS_PLATFORM)/lef/fakeram_256x128.lef" \
+	  -rd cells="$(GDS_CELLS)" -rd black_boxes=fakeram_256x128 \
+	  -r flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Pictures
 # ----------------------------------------------------------------------
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 $(PNR_DIR)/picture.hash: FORCE
 	$(call stamp,flow/picture.tcl,openroad)
+$(PNR_DIR)/routed_picture.hash: FORCE
+	$(call stamp,flow/routed_picture.tcl,openroad)
 
 $(PICTURE): $(PNR_DIR)/picture.hash $(PNR_DIR)/place.def
 	@mkdir -p $(PNR_DIR)/logs
@@ -77,5 +122,59 @@ $(PICTURE): $(PNR_DIR)/picture.hash $(PNR_DIR)/place.def
 	  -log $(PNR_DIR)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/logs/picture.log; exit 1; }
 
+$(ROUTED_PICTURE): $(PNR_DIR)/routed_picture.hash $(FINAL_DIR)/huchen_vrf.def
+	@mkdir -p $(PNR_DIR)/logs
+	PICTURE_DEF=$(FINAL_DIR)/huchen_vrf.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 2 \
+	  -log $(PNR_DIR)/logs/routed_picture.log flow/routed_picture.tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/routed_picture.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Landing check
+# ----------------------------------------------------------------------
+# The test command of the README. Function checks of the sign-off
+# command, the flow through placement with its own checks, equivalence
+# of the placed netlist, the early sign-off on the placed DEF and the
+# floorplan and scan targets.
+CI_DIR    = $(BUILD)/ci
+SIGNOFF   = signoff run signoff/huchen_vrf.toml -j 8
+CI_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow place eqcheck ci-early check-floorplan check-floorplan-selftest
+
+ci-function:
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function
+
+ci-early: $(PNR_DIR)/place.def
+	$(SIGNOFF) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# The whole sign-off run on the final layout, then the project's own
+# checks of what the command does not measure. Every part runs, and the
+# target fails if any part failed.
+SIGNOFF_DIR = $(BUILD)/signoff
+FINAL_DEF   = $(FINAL_DIR)/huchen_vrf.def
+FINAL_V     = $(FINAL_DIR)/huchen_vrf.v
+
+.PHONY: signoff signoff-run project-signoff
+signoff: final
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory project-signoff || status=1; \
+	  exit $$status
+
+signoff-run:
+	$(SIGNOFF) --out $(SIGNOFF_DIR)
+
+project-signoff:
+	@status=0; \
+	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift check-floorplan; do \
+	    $(MAKE) --no-print-directory $$target TARGETS_DEF=$(FINAL_DEF) TARGETS_SKIP= SKEW_DEF=$(FINAL_DEF) \
+	      PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(FINAL_V) NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \
+	  done; \
+	  exit $$status

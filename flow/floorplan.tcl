@@ -67,9 +67,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # The macro row sets a floor on the width. Bank channels give way first.
-# Each bank starts on a site, so it takes a whole number of sites.
+# Each bank starts on a site, so it takes a whole number of sites, and
+# the gap of each back to back pair takes one more.
 set sram_span [expr {ceil($sram_width / $site_width) * $site_width}]
-set row_fixed [expr {8 * $sram_span + $bus_channel + $east_strip_min}]
+set row_fixed [expr {8 * $sram_span + 2 * $site_width + $bus_channel + $east_strip_min}]
 set channel_room [expr {($core_width - $row_fixed) / 4.0}]
 if {$channel_room < $bank_channel} {
   set bank_channel [expr {max($bank_channel_min, floor($channel_room / $site_width) * $site_width)}]
@@ -175,12 +176,14 @@ global_connect
 # ----------------------------------------------------------------------
 # Bus stage regions
 # ----------------------------------------------------------------------
-# Bus stage 1 stays in the north band and stage 2 in the south band, so
-# that every bit crosses the macro row between its flops and the flop to
-# flop path keeps its wire against hold.
+# Bus stage 1 stays in the north band and stage 2 in the top rows of the
+# south band, so that every bit crosses the macro row between its flops
+# and the flop to flop path keeps its wire against hold.
+set span_low  [expr {$macro_uy + $macro_halo_y}]
+set span_high [expr {$span_low + $bus_span_rows * $row_height}]
 set bus_bands [list \
-  u_bus?stage1* [expr {$macro_uy + $macro_halo_y}] $core_uy \
-  u_bus?stage2* $core_ly [expr {$macro_ly - $macro_halo_y}]]
+  u_bus?stage1* $span_high $core_uy \
+  u_bus?stage2* [expr {$macro_ly - $macro_halo_y - $bus_receive_depth}] [expr {$macro_ly - $macro_halo_y}]]
 foreach {pattern low high} $bus_bands {
   set region [odb::dbRegion_create $block [string range $pattern 6 11]]
   $region setRegionType INCLUSIVE
@@ -197,6 +200,50 @@ foreach {pattern low high} $bus_bands {
     error "floorplan: $members flops match $pattern, expected 576"
   }
 }
+
+# ----------------------------------------------------------------------
+# Bus span drivers
+# ----------------------------------------------------------------------
+# Synthesis drives each span across the macro row from a small inverter,
+# and timing-driven placement then sizes it down and buffers the span in
+# the middle of placement. The cell that drives each stage 2 flop is sized
+# up here, kept in the bottom rows of the north band and held with its
+# net against later repairs, and the net is routed over the bus strip.
+# Regions must not overlap, so stage 1 starts above these rows.
+set span_region [odb::dbRegion_create $block span]
+$span_region setRegionType INCLUSIVE
+odb::dbBox_create $span_region [expr {round($strip_lx * $dbu)}] [expr {round($span_low * $dbu)}] \
+                               [expr {round($strip_ux * $dbu)}] [expr {round($span_high * $dbu)}]
+
+set span_nets {}
+set inserted 0
+foreach inst [$block getInsts] {
+  if {![string match u_bus?stage2* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [regexp {^(INV|BUF)x} [[$driver getMaster] getName] -> kind]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $bus_span_cells $kind]]
+  } else {
+    set driver [insert_buffer -buffer_cell [dict get $bus_span_cells BUF] -net [$net getName] \
+      -buffer_name bus_span -net_name bus_span]
+    set driver [$block findInst [get_full_name $driver]]
+    incr inserted
+  }
+  set net [[$inst findITerm D] getNet]
+  $span_region addInst $driver
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend span_nets [$net getName]
+}
+hook_net_layers $bus_span_layers [get_nets -of_objects [get_pins -hierarchical u_bus?stage2*/D]]
+puts "floorplan: [llength $span_nets] bus span drivers, $inserted of them added"
 
 report_design_area
 write_db  $results/floorplan.odb

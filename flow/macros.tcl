@@ -25,14 +25,16 @@ set macro_uy [expr {$macro_ly + $sram_height}]
 # ----------------------------------------------------------------------
 # The SRAM pins are on the west edge in R0, so MY turns them east. Even
 # banks are mirrored and face the odd bank across their shared channel.
+# Banks that stand back to back keep the M4 spacing between their
+# obstructions, which run up to their edges.
 #                bank  orientation  space to the next bank
 set row_plan [list \
                  0     MY           $bank_channel \
-                 1     R0           0 \
+                 1     R0           $macro_pair_gap \
                  2     MY           $bank_channel \
                  3     R0           $bus_channel \
                  4     MY           $bank_channel \
-                 5     R0           0 \
+                 5     R0           $macro_pair_gap \
                  6     MY           $bank_channel \
                  7     R0           0]
 

@@ -3,6 +3,8 @@
 # ======================================================================
 
 set design           huchen_vrf
+source $::env(PNR_HOOKS)
+
 set results          $::env(PNR_DIR)
 set reports          $::env(PNR_DIR)/reports
 
@@ -19,6 +21,7 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set clock_rc_layer   M5
+set corners          {slow SS fast FF}
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -33,7 +36,15 @@ set bus_channel      16.0
 set east_strip_min   14.0
 set macro_halo_x     1.0
 set macro_halo_y     1.08
+set macro_pair_gap   0.024
 set tap_distance     25
+
+# Bus spans, from the bottom rows of the north band to the stage 2 flops
+# at the top of the south band
+set bus_span_rows    12
+set bus_span_cells   {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
+set bus_span_layers  M5-M7
+set bus_receive_depth 8.64
 
 # ----------------------------------------------------------------------
 # Pins
@@ -70,21 +81,59 @@ set setup_margin     0.0
 set slvt_share_max   0.28
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer  BUFx16f_ASAP7_75t_L
+set cts_sink_slew    60
+set cts_max_skew     25
+set cts_trunk_rule   {clock_trunk *1 *2}
+set sram_clock_lead  50
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_trim  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                      BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_skew_max    30
+set port_skew_aim    20
+set rehang_radius    40
+set hold_margin      5
+set hold_cell_pattern HB*_ASAP7_75t_L
+set hold_area_max    0.08
+set port_buffer      BUFx4_ASAP7_75t_L
+set held_ports       {clk pclk scan_en test_mode}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+set route_iterations 64
+set fill_cells       {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                      DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                      FILLERxp5_ASAP7_75t_*}
+set rcx_rules        $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------
 # Libraries and design
 # ----------------------------------------------------------------------
-proc load_libraries {} {
+# With no corners given, the SS views alone. Each corner is a name and a
+# process letter, and the SRAM's one typical view serves every corner.
+proc load_libraries {{corners {}}} {
   global platform vt_flavors sram_master
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavors {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/$sram_master.lef
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
-    }
+  if {[llength $corners] > 0} {
+    define_corners {*}[dict keys $corners]
   }
-  read_liberty $platform/lib/NLDM/$sram_master.lib
+  foreach {corner process} [expr {[llength $corners] > 0 ? $corners : {{} SS}}] {
+    set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt $vt_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty {*}$where [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
+      }
+    }
+    read_liberty {*}$where $platform/lib/NLDM/$sram_master.lib
+  }
 }
 
 proc set_wire_estimates {} {
