@@ -3,6 +3,8 @@
 # ======================================================================
 
 PNR_TOOL    ?= laypnr
+PNR_HOOKS   ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR_THREADS ?= 6
 PNR_COMMAND  = $(PNR_TOOL) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_SETTINGS = $(PNR_COMMAND) $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
