@@ -44,8 +44,14 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
   if {$direction eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-      -buffer_name port_buffer -net_name port_buffer
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer]
+
+    # Repair took the buffers of the reset inputs out again, since no
+    # budget but a maximum delay times them, so these are held.
+    if {[$bterm getName] in $reset_ports} {
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
   } else {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
       -buffer_name port_buffer -net_name port_buffer

@@ -21,17 +21,20 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_straps core M5 $strap_m5
 add_straps core M6 $strap_m6
+add_straps core M7 $strap_m7
 add_straps core M8 $mesh_m8
 add_straps core M9 $mesh_m9
 
-# M6 and M8 both run east-west, so the mesh reaches M6 from M9, and the
-# M8 straps lie in the gaps between M6 pairs to keep the stacks clear of
-# them. The stacks take a wider cut pitch than pdngen's own, which breaks
-# the V6 and V8 spacing of the rule deck.
+# The mesh reaches M6 through narrow M7 straps under the M9 straps. A
+# stack from M6 straight to M9 left M7 pads as wide as an M9 strap, which
+# breaks the rule deck's 640 nm limit on M7 width (M7.W.2). The upper
+# connections take a wider cut pitch in both directions than pdngen's
+# own, which breaks the V6 spacing of the rule deck.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_stack
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_stack
 
 # ----------------------------------------------------------------------

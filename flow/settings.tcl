@@ -61,10 +61,11 @@ set rail_width       0.018
 set strap_m5         {0.120  0.072    5.40   0.300}
 set strap_m6         {0.288  0.096    5.40   0.513}
 set sram_strap_m5    {0.120  0.072    8.64   2.000}
+set strap_m7         {0.544  2.656   21.60   4.528}
 set mesh_m8          {0.800  0.800   21.60   2.605}
 set mesh_m9          {1.600  1.600   21.60   4.000}
 set sram_grid_halo   0.5
-set cut_pitch_stack  0.114
+set cut_pitch_stack  {0.114 0.114}
 
 # ----------------------------------------------------------------------
 # Global placement
@@ -99,6 +100,7 @@ set hold_margin      5
 set hold_cell_pattern HB*_ASAP7_75t_L
 set hold_area_max    0.08
 set port_buffer      BUFx4_ASAP7_75t_L
+set reset_ports      {rst_n presetn}
 set held_ports       {clk pclk scan_en test_mode}
 
 # ----------------------------------------------------------------------
