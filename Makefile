@@ -2,6 +2,10 @@
 # Makefile   Build of the huchen_vrf block
 # ======================================================================
 
+# The installed flow's ASAP7 platform holds the kit's views.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 BUILD   ?= build/huchen_vrf
 NETLIST ?= $(BUILD)/synth/huchen_vrf.v
 SDC     ?= constraints/huchen_vrf_func.sdc
