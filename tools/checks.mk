@@ -15,6 +15,7 @@ TARGETS_DEF   ?= $(PNR_DIR)/place.def
 TARGETS_SKIP  ?= hold=placed before the clock tree, which hold repair follows
 SKEW_DEF      ?= $(PNR_DIR)/cts.def
 SKEW_SPEF     ?=
+XPROP_NETLIST ?= $(NETLIST)
 
 CHECK_KIT     := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS    := $(addprefix --lef ,$(wildcard $(CHECK_KIT)/lef/*.lef))
@@ -106,9 +107,9 @@ xprop-rtl:
 
 xprop-netlist:
 	@mkdir -p $(CHECKS_DIR)/xprop
-	@test -f $(NETLIST) || { echo "xprop: FAIL, no netlist $(NETLIST)"; exit 1; }
-	$(call cell_models,$(NETLIST),$(CHECKS_DIR)/xprop/cells_netlist.v)
-	$(call run_xprop,tb/xprop_tb.sv tb/fakeram_256x128.sv $(CHECKS_DIR)/xprop/cells_netlist.v $(NETLIST),$(CHECKS_DIR)/xprop/netlist.log)
+	@test -f $(XPROP_NETLIST) || { echo "xprop: FAIL, no netlist $(XPROP_NETLIST)"; exit 1; }
+	$(call cell_models,$(XPROP_NETLIST),$(CHECKS_DIR)/xprop/cells_netlist.v)
+	$(call run_xprop,tb/xprop_tb.sv tb/fakeram_256x128.sv $(CHECKS_DIR)/xprop/cells_netlist.v $(XPROP_NETLIST),$(CHECKS_DIR)/xprop/netlist.log)
 
 XPROP_CASE := $(CHECKS_DIR)/selftest/xprop
 xprop-selftest:
