@@ -172,13 +172,14 @@ signoff: final
 	  $(MAKE) --no-print-directory project-signoff || status=1; \
 	  exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff-run:
-	$(SIGNOFF) --out $(SIGNOFF_DIR)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 project-signoff:
 	@status=0; \
 	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift check-floorplan; do \
 	    $(MAKE) --no-print-directory $$target TARGETS_DEF=$(FINAL_DEF) TARGETS_SKIP= SKEW_DEF=$(FINAL_DEF) \
-	      PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(FINAL_V) NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \
+	      PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(FINAL_V) XPROP_NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \
 	  done; \
 	  exit $$status
