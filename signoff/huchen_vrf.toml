@@ -161,6 +161,16 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[11]", "apb_pwdata[12]", "a
 reason = "byte address bits 1:0 are ignored, and no register holds write data bits above 10"
 
 # ----------------------------------------------------------------------
+# Static drop share
+# ----------------------------------------------------------------------
+
+# The block's share of the 3% static drop, the rest being left to the
+# parent's grid (integration notes, section 7).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
