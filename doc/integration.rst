@@ -10,9 +10,8 @@ Huchen-VRF integration notes
 =======
 
 ``huchen_vrf`` is a flat ASAP7 hard block, one per core, with eight
-``fakeram_256x128`` macros inside. Its planned core is about 210 x 175 um
-(Huchen-VRF specification, section 5.1), and its final outline is set at
-RTL freeze. Two revisions are delivered. The ECO revision has the same
+``fakeram_256x128`` macros inside. Its die is 202.99 x 170.10 um and its
+core 198.67 x 165.78 um (Huchen-VRF specification, section 10). Two revisions are delivered. The ECO revision has the same
 outline, pins, macros and clock tree as the base revision and differs only
 in added or resized buffers. The parent can place either one in the same
 site.
@@ -82,8 +81,9 @@ pin, both counted from the mean ``clk`` (or ``pclk``) arrival at the
 block's registers. The block's budgets hold only for a driver at least as
 strong as ``BUFx4_ASAP7_75t_L`` and a load of at most 10 fF on each pin.
 
-The insertion delay from the ``clk`` pin to the block's registers will be
-in the Liberty views. The parent should deliver ``clk`` at the block's pin
+The insertion delay from the ``clk`` pin to the block's registers is
+373 ps on average at SS and 230 ps at FF in run r04, and will be in the
+Liberty views. The parent should deliver ``clk`` at the block's pin
 that much earlier than at its own registers on the same paths. The refill
 bus and the load write port, which have the longest outside delays, count
 on this most.
@@ -151,8 +151,9 @@ resistance. Its current passes down the via stacks from M9 to M1 and along
 the thin M1 and M2 rails, and the eight SRAMs put 32 mW into one 84 um row
 across the middle. The parent's path runs on its top layers, and the
 block's pins cover its whole area. The parent reaches them with short M9
-spans. The block is held to its 2% by a tightened drop limit in its own
-sign-off configuration. A parent whose grid cannot hold 7 mV over the
+spans. The block is held to its 2% by a goal on the drop figure in its
+own sign-off configuration, since the locked 3% limit cannot be
+tightened there. A parent whose grid cannot hold 7 mV over the
 block has to be agreed before the block's grid is frozen.
 
 8 Views
@@ -184,8 +185,11 @@ are marked as estimates in the run records.
 9 Not yet delivered
 ===================
 
-No view has been built. The RTL is not frozen and no synthesis or layout
-has run. The outline, the pin positions, the clock insertion delay and
-every Liberty figure are still unknown. The ECO revision follows the base
-sign-off. The pin order of section 2 and the drop split of section 7 are
-the block's plan and hold until the parent asks for a change.
+``make final`` builds the base revision's GDS, DEF and netlist under
+``build/huchen_vrf/final/``, and the sign-off run writes its parasitics
+under ``build/huchen_vrf/signoff/parasitics/``. The ``make handoff``
+target of section 8, the LEF abstract, the Liberty views and the pin
+order file are not yet written, and the ECO revision is not started.
+The pin order of section 2 and the drop split of section 7 hold until
+the parent asks for a change. The block's measured static drop is 1.19%
+of the supply (run r04), within its 2% share.

@@ -696,20 +696,24 @@ and the SRAM share of power and static drop.
 10 Measured outline and RTL freeze
 ==================================
 
-The first placement (run r02) gave the outline below. The RTL is not
-frozen yet, so these figures may still move.
+The RTL is frozen at commit d94ab62. A later change to it needs a reason
+from a report, a review or a failing test, and its commit names that
+reason. The routed layout of run r04 gives the outline below.
 
 ============================  ===========================================
 Figure                        Value
 ============================  ===========================================
-Die                           202.93 x 169.83 um
-Core                          198.61 x 165.51 um, aspect 1.200
-Utilization                   51.3% (cells, taps and macros)
+Die                           202.99 x 170.10 um (34,528 um2)
+Core                          198.67 x 165.78 um (32,935 um2), aspect 1.198
+Utilization at placement      51.3% (cells, taps and macros)
+Utilization routed            53.5%, with the clock tree and hold buffers
 Bank channels                 7.6 um
 Bus channel                   16.0 um
-East strip                    14.2 um
+East strip                    14.1 um
 ============================  ===========================================
 
 The cells fall short of the 6,100 um2 floor of section 5.1, so the bank
 channels were narrowed from 10 um to 7.6 um and utilization holds at
-50%.
+50% when the outline is set. The back-to-back pairs B1/B2 and B5/B6
+stand apart by the M4 spacing, which the first routed layout broke where
+their edges touched.
