@@ -102,7 +102,7 @@ that test or run has been made yet.
        band's edge and a receiver at the south band's edge.
      - First full routing pass: global-route congestion over the bus strip
        and the bus nets' transition at SS.
-     - not yet run
+     - passes, r03 and r04
    * - R6
      - Macro row wider than the core. The row needs about 204 um, wider
        than the 200 um core that a 30,000-cell estimate gives at 50% and
@@ -123,7 +123,7 @@ that test or run has been made yet.
        queue, so 384 wires cross the bus once.
      - First full routing pass: global-route congestion over the bus strip
        in the south band. Placement: read crossbar slack.
-     - slack at r02; congestion not yet run
+     - passes, r02 to r04
    * - R8
      - Read rate below 0.9 at a shallow queue. The credit loop is five or
        six cycles, so at a depth of 4 the read rate is 0.67 to 0.80.
@@ -179,12 +179,17 @@ Finding  Result
 =======  ==============================================================
 R1-R4    Every bench run passes, with the checks of each finding in
          force at every edge (bench at commit 2ad6aa5 and later).
+R5       The routed bus spans have 41.6 to 109.7 ps of transition at SS,
+         under the 160 ps limit, and global routing ends with no
+         overflow anywhere, the bus strip included (run r04).
 R6       The floorplan check passes on the placed design of run r02:
          utilization 51.3%, aspect 1.200, macro row, keep-outs, pin
          edges, 16 chains and layers.
 R7       At the first placement no path of the read crossbar is among
          the worst; the worst path of the block has 268.9 ps of slack
-         (run r02). Congestion over the bus strip waits for routing.
+         (run r02). After routing, global routing ends with no overflow
+         and the worst setup slack of the block is 247 ps at SS by the
+         sign-off extraction (run r03).
 R8       The workload run gives 1.000 words per read port per cycle at
          depth 12, and ``scripts/bench_depth.sh 4`` gives 0.800, under
          the 0.9 goal, as the credit loop predicts.
