@@ -178,8 +178,72 @@ signoff-run:
 
 project-signoff:
 	@status=0; \
-	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift check-floorplan; do \
+	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift check-floorplan \
+	      check-targets-selftest port-skew-selftest xprop-selftest scan-shift-selftest check-floorplan-selftest; do \
 	    $(MAKE) --no-print-directory $$target TARGETS_DEF=$(FINAL_DEF) TARGETS_SKIP= SKEW_DEF=$(FINAL_DEF) \
 	      PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(FINAL_V) XPROP_NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \
 	  done; \
 	  exit $$status
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# Each corner's timing view comes from a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output.
+# The SS session also writes the abstract.
+HANDOFF_DIR      ?= build/handoff/base
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+HANDOFF_THREADS  ?= 3
+HANDOFF_CORNERS   = SS TT FF
+HANDOFF_COMMAND   = $(call pnr_command,$(HANDOFF_THREADS))
+HANDOFF_SETTINGS  = $(HANDOFF_COMMAND) $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
+HANDOFF_SPEF_DIR  = $(SIGNOFF_DIR)/parasitics
+SDC_HELPER        = /opt/signoff/sdc.tcl
+HANDOFF_INPUTS    = flow/settings.tcl $(PNR_HOOKS) flow/handoff.tcl $(CONSTRAINTS) $(SDC_HELPER) \
+                    $(wildcard $(HANDOFF_SPEF_DIR)/*.spef)
+HANDOFF_SDC       = $(notdir $(CONSTRAINTS))
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/huchen_vrf, .gds .lef .v .pins \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+                $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC) sdc.tcl)
+
+.PHONY: handoff
+handoff: final $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/views.hash: FORCE
+	$(call stamp,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
+$(HANDOFF_DIR)/pins.hash: FORCE
+	$(call stamp,scripts/pin_order.py,$(shell python3 --version))
+$(HANDOFF_DIR)/sdc.hash: FORCE
+	$(call stamp,$(CONSTRAINTS) $(SDC_HELPER),)
+
+# Timing views and parasitics
+$(HANDOFF_DIR)/huchen_vrf_%.lib $(HANDOFF_DIR)/huchen_vrf_%.spef: $(HANDOFF_DIR)/views.hash $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff $*: $(HANDOFF_WORK)/logs/$*.log"
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PARASITICS=$(HANDOFF_SPEF_DIR) \
+	  $(HANDOFF_COMMAND) -log $(HANDOFF_WORK)/logs/$*.log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/logs/$*.log; rm -f $(HANDOFF_DIR)/huchen_vrf_$*.lib; exit 1; }
+
+$(HANDOFF_DIR)/huchen_vrf.lef: $(HANDOFF_DIR)/huchen_vrf_SS.lib ;
+
+# Layout, netlist and pin order
+$(HANDOFF_DIR)/huchen_vrf.gds: $(FINAL_DIR)/huchen_vrf.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/huchen_vrf.v: $(FINAL_V)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/huchen_vrf.pins: $(HANDOFF_DIR)/pins.hash $(FINAL_DEF)
+	python3 scripts/pin_order.py $(FINAL_DEF) $@ || { rm -f $@; exit 1; }
+
+# Constraints, with the port budget helper beside them in place of its
+# installed path
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: $(HANDOFF_DIR)/sdc.hash $(dir $(SDC))%
+	sed 's|^\( *\)source $(SDC_HELPER) *$$|\1source [file join [file dirname [info script]] sdc.tcl]|' $(dir $(SDC))$* > $@
+	@if grep -n '$(SDC_HELPER)' $@; then echo "$@: still sources $(SDC_HELPER)"; rm -f $@; exit 1; fi
+
+$(HANDOFF_DIR)/sdc.tcl: $(HANDOFF_DIR)/sdc.hash
+	cp $(SDC_HELPER) $@
