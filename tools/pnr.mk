@@ -6,7 +6,10 @@ PNR_TOOL    ?= laypnr
 PNR_HOOKS   ?= tools/pnr_hooks.tcl
 export PNR_HOOKS
 PNR_THREADS ?= 6
-PNR_COMMAND  = $(PNR_TOOL) -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_COMMAND  = $(call pnr_command,$(PNR_THREADS))
+
+# $(call pnr_command,THREADS) runs a Tcl script given after -log LOG.
+pnr_command  = $(PNR_TOOL) -exit -no_init -no_splash -threads $(1)
 PNR_SETTINGS = $(PNR_COMMAND) $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
 
 # Runs flow/STAGE.tcl from the project root with its log in the build
