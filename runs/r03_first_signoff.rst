@@ -30,7 +30,11 @@ SRAM clock lead over issue regs     46 to 63 ps at SS, 28 to 40 at FF
 Sign-off report
 ---------------
 
-Most checks passed: lock, design, bench, coverage (100% of lines and
+The sign-off command's own extraction gave 247.1 ps of setup slack (func,
+SS) and 6.2 ps of hold slack (FF), 75 ps of clock skew, port registers
+within 15.6 ps of the mean arrival, 35.8 ps of clock slew at the typical
+corner, 68.9 mW on the workload (51.3 mW of it in the SRAMs, an
+estimate) and 0.83% of static drop. Most checks passed: lock, design, bench, coverage (100% of lines and
 branches), mutants (30 of 30 and 19 of 20), gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, lvs,
 parasitics, corners and slack. Two failed:
