@@ -23,10 +23,11 @@ has to cross it, the refill bus, passes through inside (section 5).
 2 Pins
 ======
 
-The block has 2,068 signal pins. Their groups are listed below by edge, in
-order along the edge, west and east edges from north to south and north
-and south edges from west to east. Each group has its own stretch of the
-edge, and the pin placer orders the pins within it.
+The block has 2,068 signal pins. Their groups are listed below by edge.
+Each edge is split into stretches beside the north band, the macro row
+and the south band, and the groups of a stretch share it. The pin placer
+orders the pins within a stretch, so groups can interleave there. The
+pin order file (section 8) gives every pin's edge, layer and position.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +160,22 @@ block has to be agreed before the block's grid is frozen.
 8 Views
 =======
 
-``make handoff`` builds the views below for both revisions, under
-``build/handoff/base/`` and ``build/handoff/eco/``.
+``make handoff`` builds the views below under ``build/handoff/base/``.
+The ECO revision will have its own folder, ``build/handoff/eco/``.
 
 ==========================  ==============================================
 File                        Content
 ==========================  ==============================================
-``huchen_vrf.gds``          Layout with the SRAM layouts merged
+``huchen_vrf.gds``          Layout; the kit has no SRAM layout, so each
+                            SRAM is an empty cell of its LEF outline
 ``huchen_vrf.lef``          Abstract: outline, signal pins, M1 to M7
                             blocked, ``VDD`` and ``VSS`` pins on M8 and M9
 ``huchen_vrf_SS.lib``       Timing at SS, 0.63 V, 100 C
 ``huchen_vrf_TT.lib``       Timing at the typical corner
 ``huchen_vrf_FF.lib``       Timing at FF, for hold
 ``huchen_vrf.v``            Final netlist with scan
-``huchen_vrf.spef``         Parasitics of the routed block
+``huchen_vrf_SS.spef``      Parasitics of the routed block, one file per
+                            corner (SS, TT, FF)
 ``huchen_vrf_func.sdc``     Constraints of the functional mode
 ``huchen_vrf_shift.sdc``    Constraints of the shift mode
 ``huchen_vrf.pins``         Pin order: name, edge, layer and position
@@ -185,11 +188,12 @@ are marked as estimates in the run records.
 9 Not yet delivered
 ===================
 
-``make final`` builds the base revision's GDS, DEF and netlist under
-``build/huchen_vrf/final/``, and the sign-off run writes its parasitics
-under ``build/huchen_vrf/signoff/parasitics/``. The ``make handoff``
-target of section 8, the LEF abstract, the Liberty views and the pin
-order file are not yet written, and the ECO revision is not started.
-The pin order of section 2 and the drop split of section 7 hold until
-the parent asks for a change. The block's measured static drop is 1.19%
-of the supply (run r04), within its 2% share.
+``make handoff`` builds every view of section 8 for the base revision.
+Its parasitics come from the sign-off run's extraction when that run has
+been made, and from the flow's own extraction otherwise, so the views
+are built after ``make signoff``. The timing views hold the clock tree
+without its 5% derate, and are exact only with propagated clocks at the
+parent. The ECO revision is not started. The pin order of section 2 and
+the drop split of section 7 hold until the parent asks for a change. The
+block's measured static drop is 1.19% of the supply (run r04), within
+its 2% share.
