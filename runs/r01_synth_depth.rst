@@ -2,9 +2,9 @@
 .. r01_synth_depth.rst   Synthesis at queue depths 6 to 12
 .. ====================================================================
 
-=====================================
+======================================
 r01: synthesis at queue depths 6 to 12
-=====================================
+======================================
 
 The RTL of commit d2ba949 was synthesized at the slow corner with LVT
 cells, registers kept and clock gates kept, once for each queue depth

@@ -19,6 +19,9 @@ Run    Commit   Stage reached        WNS       TNS       Hold      Overflow  DRC
 r01    d2ba949  synthesis, depth     +14 to    0         --        --        --     --          r01_synth_depth.rst
                 6 to 12              +37 (1)
 r02    e06a54f  detailed placement   +268.9    0         -- (2)    0 (3)     --     5,642       r02_place_depth12.rst
+r03    107a6eb  GDS, sign-off        +247.1    0         +6.2      0         1,469  6,230       r03_first_signoff.rst
+                                                                             (4)
+r04    db77e95  GDS, sign-off        +242.3    0         +4.7      0         0      6,219       r04_signoff.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:
@@ -28,3 +31,8 @@ Notes on the table:
 2. Clocks are ideal before the tree and hold is not repaired at this
    stage.
 3. A trial global route at the end of placement, not a routing stage.
+4. Markers of the rule deck in the sign-off run; the router's own check
+   found none.
+
+Slack from r03 on is the sign-off command's, on its own extraction.
+Area in r03 and r04 includes the clock tree and hold buffers.

@@ -17,32 +17,37 @@ and 4. `doc/layout_placed.png` shows the placed cells alone.
 
 ## Status
 
-The RTL, testbench, constraints and the whole flow from synthesis to GDS are
-in place, and the whole sign-off run has been made on the routed design
-(runs r03 and r04). The block is **not signed off** yet: the open items stand
-in `signoff/pending`, and the ECO revision is not started. The RTL is not yet
-frozen.
+The RTL is frozen at commit d94ab62; a later change to it needs a reason
+from a report, a review or a failing test. The testbench, constraints and the
+whole flow from synthesis to GDS and the hand-off views are in place, and the
+whole sign-off run on the routed design (run r04) passes every check it
+judges. The block is **not signed off** as a whole: two of the project's own
+items stay open in `signoff/pending` (the planned size against the
+requirements' 48,000 cells, and the locked cell limit), and the ECO revision
+at 10 ps hold uncertainty and 110 ps transition is not started.
 
 ## Targets and results
 
-Figures come from run r04 (commit given in `runs/runs.rst`) unless the row
-says otherwise. Run records are in `runs/`.
+Figures come from run r04 on commit db77e95 unless the row says
+otherwise. Run records are in `runs/`, and `runs/signoff.csv` holds the
+figures of that run.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | WNS +218.1 ps, TNS 0 | r04, routed | met |
-| Hold | 5 ps uncertainty, FF corner | WNS +6.3 ps, TNS 0 | r04, routed | met |
-| Max transition | 160 ps on signal nets | bus spans 109.7 ps at most; no violation | r04, sign-off electrical | met |
-| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | applied by the constraints; sign-off sdc and slack pass | r03 | met |
-| Sustained read rate | at least 0.9 word per read port per cycle | 1.000 | bench `test=workload` | met |
+| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +242.3 ps | r04, sign-off slack | met |
+| Hold | 5 ps uncertainty, FF corner | hold slack +4.7 ps | r04, sign-off slack | met |
+| Max transition | 160 ps on signal nets | no violation; bus spans 109.7 ps at most | r04, sign-off electrical | met |
+| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | applied; port registers within 18.1 ps of the mean | r04, sign-off sdc and clocks | met |
+| Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | bench `test=workload` | met |
 | Read latency | at most 6 cycles | 5 cycles | bench `test=latency` | met |
 | Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | every bench run | met |
-| Utilization | 50% | 51.3% at placement | r02 | met |
-| Aspect ratio | about 1.2 | 1.200 | r02 | met |
-| SLVT share | at most 28% of cells | 2.6% | r04 | met |
-| Hold buffers | under 8% of cell area | 7.1% | r04 | met |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (estimate, typical-only SRAM view) | r03, sign-off ir | met |
-| Placed cells | about 48,000 | 29,220 at placement | r02 | open, see `signoff/pending` |
+| Utilization | 50% | 51.3% placed, 53.4% routed | r04 | met |
+| Aspect ratio | about 1.2 | 1.198 | r04 | met |
+| 2.6 share | at most 28% of cells | 2.6% | r04, own check | met |
+| Hold buffers | under 8% of cell area | 7.1% | r04, own check | met |
+| Static 1.19 drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.19% (estimate, typical-only SRAM view) | r04, sign-off ir | met |
+| Power | not specified | 68.9 mW on the workload (estimate) | r04, sign-off power | recorded |
+| Placed cells | about 48,000 | 37,751 routed, 28,991 placed | r04 | open, see `signoff/pending` |
 
 ## Building
 
