@@ -706,7 +706,7 @@ Figure                        Value
 Die                           202.99 x 170.10 um (34,528 um2)
 Core                          198.67 x 165.78 um (32,935 um2), aspect 1.198
 Utilization at placement      51.3% (cells, taps and macros)
-Utilization routed            53.5%, with the clock tree and hold buffers
+Utilization routed            53.4%, with the clock tree and hold buffers
 Bank channels                 7.6 um
 Bus channel                   16.0 um
 East strip                    14.1 um
