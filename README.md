@@ -19,12 +19,22 @@ and 4. `doc/layout_placed.png` shows the placed cells alone.
 
 The RTL is frozen at commit d94ab62; a later change to it needs a reason
 from a report, a review or a failing test. The testbench, constraints and the
-whole flow from synthesis to GDS and the hand-off views are in place, and the
-whole sign-off run on the routed design (run r04) passes every check it
-judges. The block is **not signed off** as a whole: two of the project's own
-items stay open in `signoff/pending` (the planned size against the
-requirements' 48,000 cells, and the locked cell limit), and the ECO revision
-at 10 ps hold uncertainty and 110 ps transition is not started.
+whole flow from synthesis to GDS and the hand-off views are in place.
+
+Closed: the base revision. The whole sign-off run on its routed layout (run
+r04, commit db77e95) ends in SIGNOFF PASS in both modes at every corner, and
+the project's own checks pass on the same layout.
+
+Open:
+
+* The requirements ask for about 48,000 placed cells. The full function holds
+  28,991 at placement and 37,751 routed, and no logic is added to reach a
+  size. This and the locked cell limit, which states 96,000 as the planned
+  size, stand in `signoff/pending`.
+* The ECO revision (10 ps hold uncertainty, 110 ps transition) is not
+  started. The base hold slack of 4.7 ps is short of the ECO's margin.
+* The SRAM model has a typical view only, so every figure that rests on it
+  (its timing, power and the static drop) is an estimate.
 
 ## Targets and results
 
@@ -43,9 +53,9 @@ figures of that run.
 | Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | every bench run | met |
 | Utilization | 50% | 51.3% placed, 53.4% routed | r04 | met |
 | Aspect ratio | about 1.2 | 1.198 | r04 | met |
-| 2.6 share | at most 28% of cells | 2.6% | r04, own check | met |
+| SLVT share | at most 28% of cells | 2.6% | r04, own check | met |
 | Hold buffers | under 8% of cell area | 7.1% | r04, own check | met |
-| Static 1.19 drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.19% (estimate, typical-only SRAM view) | r04, sign-off ir | met |
+| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.19% (estimate, typical-only SRAM view) | r04, sign-off ir | met |
 | Power | not specified | 68.9 mW on the workload (estimate) | r04, sign-off power | recorded |
 | Placed cells | about 48,000 | 37,751 routed, 28,991 placed | r04 | open, see `signoff/pending` |
 
@@ -59,13 +69,14 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make place` | floorplan, scan insertion, global and detailed placement, `build/huchen_vrf/pnr/` |
 | `make final` | clock tree, routing, final DEF, netlist and GDS, `build/huchen_vrf/final/` |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/` |
 | `make eqcheck` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
 | `make ci` | the landing check (below) |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks, the flow through detailed placement (which stops on
+bench, coverage and mutant checks, the flow through detailed placement (which stops on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the floorplan and scan target
