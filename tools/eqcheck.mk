@@ -18,8 +18,8 @@ EQ_LIBS   := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
                $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/passed
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/passed
 
 # Reference without the scan outputs, which the RTL ties low
 $(EQ_INPUTS)/ref.v: $(EQ_RTL)
