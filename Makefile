@@ -147,7 +147,7 @@ SIGNOFF   = signoff run signoff/huchen_vrf.toml -j 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow place eqcheck ci-early check-floorplan check-floorplan-selftest
+ci: ci-function ci-flow place equivalence ci-early check-floorplan check-floorplan-selftest
 
 ci-function:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function

@@ -70,7 +70,7 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make final` | clock tree, routing, final DEF, netlist and GDS, `build/huchen_vrf/final/` |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/` |
-| `make eqcheck` | equivalence of the scan-stitched placed netlist with the RTL |
+| `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
 | `make ci` | the landing check (below) |
