@@ -23,7 +23,7 @@ has to cross it, the refill bus, passes through inside (section 5).
 2 Pins
 ======
 
-The block has 2,068 signal pins. Their groups are listed below by edge.
+The block has 2,071 signal pins. Their groups are listed below by edge.
 Each edge is split into stretches beside the north band, the macro row
 and the south band, and the groups of a stretch share it. The pin placer
 orders the pins within a stretch, so groups can interleave there. The
@@ -39,12 +39,11 @@ pin order file (section 8) gives every pin's edge, layer and position.
      - Layers
    * - West
      - Beside the north band: ``seq_rd0_*``, ``seq_rd1_*``, ``seq_rd2_*``,
-       ``seq_wx_*`` with ``seq_wx_done``, ``seq_wl_*`` with
-       ``seq_wl_done``. No pins beside the macro row. Beside the south
-       band: ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,
-       ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
-       ``scan_out[15:0]``.
-     - 266
+       ``seq_wx_*`` and ``seq_wl_*``, each channel with its ``done``.
+       No pins beside the macro row. Beside the south band: ``clk``,
+       ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
+       ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``.
+     - 269
      - M4, M6
    * - East
      - Beside the north band: ``ex_wr_valid``, ``ex_wr_ready``,

@@ -59,8 +59,7 @@ seq_P_reg      in     5      Architectural register
 seq_P_win      in     3      Register window
 seq_P_start    in     9      First element, must be even
 seq_P_count    in     10     Number of elements
-seq_wx_done    out    1      One-cycle pulse per completed ``wx`` command
-seq_wl_done    out    1      One-cycle pulse per completed ``wl`` command
+seq_P_done     out    1      One-cycle pulse per completed command
 =============  =====  =====  ========================================================
 
 2.3 Execution and load data ports
@@ -168,6 +167,16 @@ they were accepted, and their words follow each other in that order. An
 illegal read command makes no bank access, sets its port's bit in the
 ERROR register and delivers W words of zero in its place in the order.
 
+Every read command ends with exactly one pulse of ``seq_rdN_done``, one
+cycle long, in the order of the commands. A legal command with W > 0
+pulses once its last word has been read from its bank, which can be long
+before the consumer takes that word. A legal command with W = 0 pulses
+without a bank access, and an illegal one pulses once its last word of
+zero has been issued to the queue. A write command on any port that is accepted in the
+cycle of the pulse or later changes no word that the read command returns.
+A sequencer that overwrites a register still being read waits for this
+pulse.
+
 4.4 Write commands
 ------------------
 
@@ -234,6 +243,9 @@ Two commands on one port                              Served in the order of acc
 Read and write to one row, from different ports,      Free: the read returns the old or the new word
 before the write's ``done`` pulse
 Read accepted after the write's ``done`` pulse        Returns the new word
+Write accepted before a read's ``done`` pulse, to     Free for each word: the read returns the old or
+a row that the read has not finished                  the new word
+Write accepted after a read's ``done`` pulse          The read returns only old words
 ``wx`` and ``wl`` writes to one row, both in flight   Free: the row ends with one of the two words
 Several ports requesting one bank in one cycle        One access per cycle, rotating priority; no word
                                                       is lost or repeated
@@ -246,9 +258,10 @@ Table or CTRL write while commands are in flight      Posted; applied in the fir
 Command offered in the cycle of application           Not accepted in that cycle; ``seq_P_ready`` is low
 Command accepted before the application cycle         Uses the old table and CTRL
 Command accepted after the application cycle          Uses the new table and CTRL
-Second APB write while one is pending                 Waits in its access phase until the first is
-                                                      applied
-APB read of a core register while a write is pending  Waits until the write has been applied
+APB write to a core register while STATUS.PENDING     Completes at once with ``apb_pslverr``, no effect
+is 1
+APB read of a core register while STATUS.PENDING      Completes at once with ``apb_pslverr``
+is 1
 APB access to a core register during a core reset     Completes at once with ``apb_pslverr``, no effect
 Illegal command                                       Moves W words of zero (read) or discards W words
                                                       (write), sets its ERROR bit
@@ -264,8 +277,8 @@ Zero-count command                                    No data; a write command s
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. While ``rst_n`` is low, and until the second
 rising ``clk`` edge after it rises, every ``seq_P_ready``,
-``seq_wx_done``, ``seq_wl_done``, ``ex_rdN_valid``, ``ex_wr_ready`` and
-``ld_wr_ready`` is low. These outputs fall as soon as ``rst_n`` falls,
+``seq_P_done``, ``ex_rdN_valid``, ``ex_wr_ready`` and ``ld_wr_ready`` is
+low. These outputs fall as soon as ``rst_n`` falls,
 without waiting for a clock edge, so no transfer completes at any edge
 while the core is in reset.
 
@@ -279,6 +292,14 @@ once with ``apb_pslverr`` and have no effect. A posted write that has
 not been applied is discarded, and STATUS.DROPPED is set. The core acts
 only on APB requests made after its reset ends.
 
+The APB side sees the core reset through a two-stage synchronizer on
+``pclk``, so STATUS.CORE_RESET and the error response follow ``rst_n`` by
+up to three ``pclk`` cycles. An access to a core register that starts
+inside that window completes as if it had started before the reset. A
+write is then posted and later discarded, with STATUS.DROPPED set. A read
+waits until the reset is seen and completes with ``apb_pslverr``. A write
+is never both reported as discarded and applied.
+
 The ports may take a transfer from the third rising ``clk`` edge after
 ``rst_n`` rises. A command or word offered from the release onwards is
 taken at the first edge at which ``ready`` is high, and is served as
@@ -291,18 +312,25 @@ after power-up.
 synchronizer on ``pclk``. While ``presetn`` is low, and until the second
 rising ``pclk`` edge after it rises, ``apb_pready`` is low, so no APB
 transfer completes. An APB reset alone returns the APB interface and its
-half of the bridge to idle and clears STATUS. Core traffic keeps running.
-A posted write that the core has already seen is applied, and one that it
-has not seen is lost, so software reads the register back after an APB
-reset. The APB port may take a transfer from the third rising ``pclk``
-edge after ``presetn`` rises.
+half of the bridge to idle and clears STATUS.DROPPED. Core traffic keeps
+running. A posted write that the core has already copied survives and is
+applied exactly once. One that the core has not copied is lost, so
+software that posted a write just before an APB reset reads the register
+back. STATUS.PENDING also shows a write held by the core, so after an APB
+reset it stays 1 until a surviving write has been applied.
+
+The APB port may take a transfer from the third rising ``pclk`` edge
+after ``presetn`` rises. STATUS reads 1 in PENDING at the third and fourth
+edges, while the core's state crosses to ``pclk``, and an access to a core
+register waits for those two cycles before it is decided.
 
 6.3 Defaults
 ------------
 
 After a core reset, CTRL selects 32 registers of 128 elements, and table
 entry i holds base row 8 x (i mod 32) and skew i mod 8. ERROR is zero.
-After an APB reset, STATUS is zero.
+After an APB reset, STATUS.DROPPED is zero, and STATUS.PENDING reads 0 from
+the fifth rising ``pclk`` edge once no write is held by the core.
 
 7 Registers
 ===========
@@ -346,7 +374,8 @@ wait state, in any core state.
 ======  ==========  ======  ==========================================================
 Bits    Name        Access  Description
 ======  ==========  ======  ==========================================================
-0       PENDING     RO      A posted write has not been applied yet
+0       PENDING     RO      A posted write has not been applied yet, on either side
+                            of the bridge
 1       DROPPED     RW1C    A posted write was discarded by a core reset
 2       CORE_RESET  RO      The core is in reset
 ======  ==========  ======  ==========================================================
@@ -381,19 +410,29 @@ Bits    Name   Description
 8 Configuration access
 ======================
 
-Writes to CTRL, ERROR and TABLE are posted. The access phase ends in its
-first cycle, ``apb_pslverr`` low, and STATUS.PENDING rises. The write
-crosses to the core through a four-phase request and acknowledge
-handshake. The core applies it in the first cycle in which every command
-buffer and address generator is idle, and blocks command acceptance in
-that cycle only. STATUS.PENDING falls once the core has acknowledged the
-application. Ports keep taking commands while a write is pending, and
-those commands use the old table. Software that needs the new table at a
-known point stops issuing commands and polls STATUS.PENDING.
+Writes to CTRL, ERROR and TABLE are posted, one at a time. The access
+phase ends in its first cycle, ``apb_pslverr`` low, and STATUS.PENDING
+rises. The write crosses to the core through a four-phase request and
+acknowledge handshake. The core applies it in the first cycle in which
+every command buffer and address generator is idle, and blocks command
+acceptance in that cycle only. STATUS.PENDING falls once the core has
+applied the write and the acknowledge has crossed back. Ports keep taking
+commands while a write is pending, and those commands use the old table.
+Software that needs the new table at a known point stops issuing commands
+and polls STATUS.PENDING.
+
+While STATUS.PENDING is 1, every access to CTRL, ERROR or TABLE completes
+at once with ``apb_pslverr`` and has no effect. A second write is
+therefore refused rather than queued, and the APB port never waits on
+core traffic. STATUS stays readable, so software can poll it and can
+reach other slaves on the same bus to stop the traffic that holds the
+write back.
 
 Reads of CTRL, ERROR and TABLE cross the same handshake. The access
-phase holds ``apb_pready`` low until the value returns, and waits for any
-pending write first. A read returns the applied value.
+phase holds ``apb_pready`` low until the value returns, within eight
+``pclk`` cycles. A read returns the applied value. An access that follows
+a completed core-register transfer may wait up to four ``pclk`` cycles
+while the handshake returns to idle.
 
 9 Test ports
 ============

@@ -118,13 +118,27 @@ Configuration crosses from ``pclk`` to ``clk`` through a four-phase
 request and acknowledge handshake. The core side copies the held address
 and data into its own register when it sees the request, so that a reset
 of either side in mid-transfer never gives a partial or repeated table
-write. A ``pclk``-side flag is set asynchronously by ``rst_n`` and cleared
-through a synchronizer after the core leaves reset. While it is set, APB
-accesses to core registers complete with ``apb_pslverr``, and a pending
-posted write is discarded and reported in STATUS. The core acts only on a
-request that rises after its own reset has ended. A short ``rst_n`` pulse
-during an APB write therefore cannot apply a write that the APB side has
-already failed.
+write. The held address and data are loaded one ``pclk`` cycle before the
+request rises, in flops without reset, so an APB reset at the request
+edge gives either the whole write or none. A ``pclk``-side flag is set
+asynchronously by ``rst_n`` and cleared through a synchronizer after the
+core leaves reset. The APB logic reads the flag only through a second
+two-flop synchronizer, so that every decision sees one settled value.
+While the synchronized flag is set, APB accesses to core registers
+complete with ``apb_pslverr``, and a pending posted write is discarded
+and reported in STATUS. The core acts only on a request that rises after
+its own reset has ended. The flag stays set for at least two ``pclk``
+edges, so a transfer that starts on a stale view of it is either aborted
+before its request rises or sends a request that the core ignores. A
+short ``rst_n`` pulse during an APB write therefore cannot apply a write
+that the APB side has already reported as discarded.
+
+Only one write is outstanding. The core keeps a flag while it holds a
+copied write, and the APB side reads it through a synchronizer into
+STATUS.PENDING, so a write that survives an APB reset stays visible until
+it has been applied. Further accesses to core registers while PENDING is
+set are refused with ``apb_pslverr``, so the APB port never waits on core
+traffic.
 
 3 Storage and addressing
 ========================
@@ -260,7 +274,10 @@ Write words wait in their port's write buffer until their command's
 generator reaches them. A write generator requests a bank only while its
 buffer holds the next word. The granted word passes the write crossbar
 into the bank issue register and is written at the next edge, and the
-``done`` pulse follows the last such write.
+``done`` pulse follows the last such write. A read command's ``done``
+pulse follows the SRAM read of its last word in the same way, two cycles
+after the last grant. A write accepted in that cycle reaches a bank no
+earlier than three cycles later, so it never overtakes the read.
 
 4.3 Grant loop
 --------------

@@ -20,18 +20,21 @@ module huchen_vrf #(
   input  logic [2:0]   seq_rd0_win,
   input  logic [8:0]   seq_rd0_start,
   input  logic [9:0]   seq_rd0_count,
+  output logic         seq_rd0_done,
   input  logic         seq_rd1_valid,
   output logic         seq_rd1_ready,
   input  logic [4:0]   seq_rd1_reg,
   input  logic [2:0]   seq_rd1_win,
   input  logic [8:0]   seq_rd1_start,
   input  logic [9:0]   seq_rd1_count,
+  output logic         seq_rd1_done,
   input  logic         seq_rd2_valid,
   output logic         seq_rd2_ready,
   input  logic [4:0]   seq_rd2_reg,
   input  logic [2:0]   seq_rd2_win,
   input  logic [8:0]   seq_rd2_start,
   input  logic [9:0]   seq_rd2_count,
+  output logic         seq_rd2_done,
   input  logic         seq_wx_valid,
   output logic         seq_wx_ready,
   input  logic [4:0]   seq_wx_reg,
@@ -132,6 +135,7 @@ module huchen_vrf #(
   logic [11:0] cfg_addr;
   logic [31:0] cfg_wdata;
   logic        cfg_ack;
+  logic        cfg_held;
   logic [31:0] cfg_rdata;
   logic        all_idle;
   logic        apply_now;
@@ -161,6 +165,7 @@ module huchen_vrf #(
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
     .cfg_ack     (cfg_ack),
+    .cfg_held    (cfg_held),
     .cfg_rdata   (cfg_rdata)
   );
 
@@ -172,6 +177,7 @@ module huchen_vrf #(
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack),
+    .cfg_held         (cfg_held),
     .cfg_rdata        (cfg_rdata),
     .all_idle         (all_idle),
     .apply_now        (apply_now),
@@ -318,6 +324,7 @@ module huchen_vrf #(
   logic [7:0]      load_select;
   logic [2:0]      zero_word;
   logic [1:0]      write_pop;
+  logic [2:0]      read_done;
   logic [1:0]      write_done;
   logic            generators_idle;
 
@@ -339,6 +346,7 @@ module huchen_vrf #(
     .load_select     (load_select),
     .zero_word       (zero_word),
     .write_pop       (write_pop),
+    .read_done       (read_done),
     .write_done      (write_done),
     .err_set         (err_set),
     .generators_idle (generators_idle)
@@ -680,6 +688,9 @@ module huchen_vrf #(
   assign seq_rd2_ready = core_rst_n & cmd_ready[2];
   assign seq_wx_ready  = core_rst_n & cmd_ready[3];
   assign seq_wl_ready  = core_rst_n & cmd_ready[4];
+  assign seq_rd0_done  = core_rst_n & read_done[0];
+  assign seq_rd1_done  = core_rst_n & read_done[1];
+  assign seq_rd2_done  = core_rst_n & read_done[2];
   assign seq_wx_done   = core_rst_n & write_done[0];
   assign seq_wl_done   = core_rst_n & write_done[1];
   assign ex_rd0_valid  = core_rst_n & read_valid[0];

@@ -3,7 +3,6 @@
 // ====================================================================
 
 module vrf_addr_gen #(
-  parameter bit         WRITE       = 1'b0,
   parameter logic [3:0] CREDIT_INIT = 4'd8
 ) (
   input  logic        clk,
@@ -72,7 +71,7 @@ module vrf_addr_gen #(
   logic       skip_word;
   logic [3:0] credit;
   logic       error_pulse;
-  logic       write_pending;
+  logic       finish_pending;
 
   logic credit_one;
   logic credit_two;
@@ -94,11 +93,11 @@ module vrf_addr_gen #(
   logic [7:0] hold_bank;
   logic [7:0] hold_row;
 
-  // A command without words is taken only by an idle generator, and on a
-  // write port not while a done pulse is one stage from the output. This
-  // keeps the done pulses of a port apart and in command order.
+  // A command without words is taken only by an idle generator, and not
+  // while a done pulse is one stage from the output. This keeps the done
+  // pulses of a port apart and in command order.
   assign hold_take      = ~active & cmd_valid & ~decode_zero;
-  assign hold_take_zero = ~active & cmd_valid & decode_zero & ~write_pending;
+  assign hold_take_zero = ~active & cmd_valid & decode_zero & ~finish_pending;
   assign hold_active    = active | hold_take;
   assign hold_illegal   = active ? illegal : ~decode_legal;
   assign hold_credit_ok = credit_return | credit_one;
@@ -126,7 +125,7 @@ module vrf_addr_gen #(
   logic       move_active;
   logic       move_illegal;
   logic       move_credit_ok;
-  logic       move_write_finish;
+  logic       move_finish;
   logic [9:0] move_words;
   logic       move_last;
   logic [2:0] move_phase;
@@ -137,7 +136,7 @@ module vrf_addr_gen #(
   assign move_active       = ~last_word | move_take;
   assign move_illegal      = last_word ? ~decode_legal : illegal;
   assign move_credit_ok    = credit_return ? credit_one : credit_two;
-  assign move_write_finish = WRITE & last_word & ~illegal;
+  assign move_finish       = last_word & ~illegal;
 
   always_comb begin
     if (last_word) begin
@@ -175,7 +174,7 @@ module vrf_addr_gen #(
       active    <= move_active;
       illegal   <= move_illegal;
       request   <= move_active & ~move_illegal & move_credit_ok;
-      skip_word <= move_active & move_illegal & move_credit_ok & ~move_write_finish;
+      skip_word <= move_active & move_illegal & move_credit_ok & ~move_finish;
       credit    <= credit + 4'(credit_return) - 4'd1;
     end else begin
       active    <= hold_active;
@@ -213,25 +212,16 @@ module vrf_addr_gen #(
     end
   end
 
-  // Done rises two cycles after the last grant, after the bank write
-  // edge, and one cycle after a discard or a command without words.
-  if (WRITE) begin : g_done
-    logic done_pulse;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pending <= 1'b0;
-        done_pulse    <= 1'b0;
-      end else begin
-        write_pending <= move & move_write_finish;
-        done_pulse    <= write_pending | (move & last_word & illegal) | (~move & hold_take_zero);
-      end
+  // Done rises two cycles after the last grant, after the bank read or
+  // write edge, and one cycle after a discard or a command without words.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_pending <= 1'b0;
+      done           <= 1'b0;
+    end else begin
+      finish_pending <= move & move_finish;
+      done           <= finish_pending | (move & last_word & illegal) | (~move & hold_take_zero);
     end
-
-    assign done = done_pulse;
-  end else begin : g_no_done
-    assign write_pending = 1'b0;
-    assign done          = 1'b0;
   end
 
   // --------------------------------------------------------------------

@@ -24,6 +24,7 @@ module vrf_apb (
   output logic [11:0] cfg_addr,
   output logic [31:0] cfg_wdata,
   input  logic        cfg_ack,
+  input  logic        cfg_held,
   input  logic [31:0] cfg_rdata
 );
 
@@ -48,6 +49,8 @@ module vrf_apb (
   logic [10:0] wdata_hold;
   logic        core_ready;
   logic        ack_sync;
+  logic        held_sync;
+  logic        outstanding;
 
   // ------------------------------------------------------------------
   // Synchronizers
@@ -62,11 +65,26 @@ module vrf_apb (
     .q     (ack_sync)
   );
 
-  // core_up falls without waiting for pclk. One register gives every
-  // decision below the same view of it.
-  always_ff @(posedge pclk) begin
-    core_ready <= core_up;
-  end
+  // Reads high out of reset, so that PENDING shows a write that the core
+  // may still hold until the real state has crossed.
+  vrf_sync #(.RESET_VALUE(1'b1)) u_held_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (cfg_held),
+    .q     (held_sync)
+  );
+
+  // core_up falls without waiting for pclk, so every decision below reads
+  // it through two flops. They have no reset, because the flag must stay
+  // valid through an APB reset.
+  vrf_sync u_core_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_up),
+    .q     (core_ready)
+  );
+
+  assign outstanding = pending | held_sync;
 
   // ------------------------------------------------------------------
   // Address decode
@@ -115,10 +133,10 @@ module vrf_apb (
   logic [31:0] status_word;
 
   assign access      = apb_psel & apb_penable;
-  assign bridge_free = (state == IDLE) & ~ack_sync & core_ready;
+  assign bridge_free = (state == IDLE) & ~ack_sync & core_ready & ~outstanding;
   assign start_write = access & sel_core & apb_pwrite & ~ctrl_bad & bridge_free;
   assign start_read  = access & sel_core & ~apb_pwrite & bridge_free;
-  assign status_word = {29'd0, ~core_ready, dropped, pending};
+  assign status_word = {29'd0, ~core_ready, dropped, outstanding};
 
   always_comb begin
     ready     = 1'b0;
@@ -129,6 +147,11 @@ module vrf_apb (
         ready     = 1'b1;
         read_word = status_word;
       end else if (!sel_core || !core_ready || (apb_pwrite && ctrl_bad)) begin
+        ready = 1'b1;
+        error = 1'b1;
+      end else if (outstanding && !ack_sync) begin
+        // One write at a time. While the acknowledge is high the handshake
+        // is still settling, so the access waits instead.
         ready = 1'b1;
         error = 1'b1;
       end else if (apb_pwrite) begin

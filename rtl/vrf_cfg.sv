@@ -14,6 +14,7 @@ module vrf_cfg (
   input  logic [11:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
+  output logic        cfg_held,
   output logic [31:0] cfg_rdata,
 
   input  logic        all_idle,
@@ -120,6 +121,22 @@ module vrf_cfg (
   end
 
   assign cfg_ack = ack;
+
+  // Posted write held for the APB side's STATUS.PENDING. A register of its
+  // own, so that the synchronizer never sees a glitch.
+  logic held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (take) begin
+      held <= cfg_write;
+    end else if (done) begin
+      held <= 1'b0;
+    end
+  end
+
+  assign cfg_held = held;
 
   // ------------------------------------------------------------------
   // CTRL and ERROR

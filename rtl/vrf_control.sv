@@ -20,6 +20,7 @@ module vrf_control #(
   output logic [7:0]       load_select,
   output logic [2:0]       zero_word,
   output logic [1:0]       write_pop,
+  output logic [2:0]       read_done,
   output logic [1:0]       write_done,
   output logic [4:0]       err_set,
   output logic             generators_idle
@@ -35,16 +36,12 @@ module vrf_control #(
   logic [4:0]      skip;
   logic [4:0]      busy;
 
-  // Read generators give no done pulse
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]      done;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------
   // Address generators
   // --------------------------------------------------------------------
   vrf_addr_gen #(
-    .WRITE       (1'b0),
     .CREDIT_INIT (READ_CREDITS)
   ) u_gen_rd0 (
     .clk           (clk),
@@ -68,7 +65,6 @@ module vrf_control #(
   );
 
   vrf_addr_gen #(
-    .WRITE       (1'b0),
     .CREDIT_INIT (READ_CREDITS)
   ) u_gen_rd1 (
     .clk           (clk),
@@ -92,7 +88,6 @@ module vrf_control #(
   );
 
   vrf_addr_gen #(
-    .WRITE       (1'b0),
     .CREDIT_INIT (READ_CREDITS)
   ) u_gen_rd2 (
     .clk           (clk),
@@ -116,7 +111,6 @@ module vrf_control #(
   );
 
   vrf_addr_gen #(
-    .WRITE       (1'b1),
     .CREDIT_INIT (4'd0)
   ) u_gen_wx (
     .clk           (clk),
@@ -140,7 +134,6 @@ module vrf_control #(
   );
 
   vrf_addr_gen #(
-    .WRITE       (1'b1),
     .CREDIT_INIT (4'd0)
   ) u_gen_wl (
     .clk           (clk),
@@ -285,6 +278,7 @@ module vrf_control #(
 
   assign zero_word       = zero_return;
   assign write_pop       = skip[4:3] | port_grant[4:3];
+  assign read_done       = done[2:0];
   assign write_done      = done[4:3];
   assign generators_idle = ~|busy;
 

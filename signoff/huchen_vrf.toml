@@ -133,6 +133,11 @@ reason = "request and acknowledge of the four-phase configuration handshake"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_cfg.held"]
+reason = "the core's flag for a posted write that it holds, read into STATUS.PENDING through u_held_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core_reset.stage2"]
 reason = "the core's synchronized reset, taken into the APB domain by u_core_flag as the core-in-reset flag"
 
