@@ -39,7 +39,8 @@ define run_xprop
 	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $(2); then echo "see $(2)"; exit 1; fi
 endef
 
-.PHONY: check-targets check-targets-selftest port-skew port-skew-selftest \
+.PHONY: bench-probes bench-probes-selftest \
+        check-targets check-targets-selftest port-skew port-skew-selftest \
         xprop-rtl xprop-netlist xprop-selftest project-checks
 
 project-checks: check-targets check-targets-selftest port-skew-selftest \
@@ -122,3 +123,48 @@ xprop-selftest:
 	grep -m 3 '^XPROP FAIL.*unknown.*ex_wr_ready' $(XPROP_CASE)/sim.log
 	grep -q 'xprop: FAIL' $(XPROP_CASE)/sim.log
 	@echo "xprop fails on the unreset write buffer, as it must"
+
+# ---------------------------------------------------------------------------
+# Bench with RTL probes
+# ---------------------------------------------------------------------------
+# The sign-off command runs the bench on a flat netlist too, so the checks
+# that look inside the bridge are compiled only with VRF_RTL_PROBES. Every
+# run of design.json runs here with them on the RTL, and a run passes only
+# with its verdict line and the probes' summary line.
+PROBE_DIR   ?= $(CHECKS_DIR)/probes
+PROBE_SIM   := poppy sim --top huchen_vrf_tb --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
+PROBE_FILES  = $(PROBE_DIR)/cells_rtl.v tb/fakeram_256x128.sv $(XPROP_RTL) tb/vrf_model.sv tb/huchen_vrf_tb.sv
+PROBE_RUNS  := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# $(call run_probes,DEFINES,DIR) runs every bench line into DIR.
+define run_probes
+	@mkdir -p $(2)
+	@$(PROBE_RUNS) > $(2)/runs.txt || exit 1
+	@test -s $(2)/runs.txt || { echo "bench probes: FAIL, no runs in design.json"; exit 1; }
+	@status=0; count=0; \
+	  while read -r args; do \
+	    count=$$((count + 1)); log=$(2)/run$$count.log; \
+	    $(PROBE_SIM) $(1) $(PROBE_FILES) $$args > $$log 2>&1; result=$$?; \
+	    if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^RTL probes: ' $$log; then \
+	      echo "PASS  $$args: $$(grep -h '^RTL probes: ' $$log)"; \
+	    else echo "FAIL  $$args, see $$log"; status=1; fi; \
+	  done < $(2)/runs.txt; \
+	  if [ $$status -ne 0 ]; then echo "bench probes: FAIL"; exit 1; fi; \
+	  echo "bench probes: PASS, $$count runs"
+endef
+
+bench-probes:
+	@mkdir -p $(PROBE_DIR)
+	cat $(XPROP_RTL) > $(PROBE_DIR)/rtl_all.sv
+	$(call cell_models,$(PROBE_DIR)/rtl_all.sv,$(PROBE_DIR)/cells_rtl.v)
+	$(call run_probes,-DVRF_RTL_PROBES,$(PROBE_DIR))
+
+# Without the define the probes are missing, and the check must fail.
+bench-probes-selftest: bench-probes
+	@if $(MAKE) --no-print-directory bench-probes-unprobed > $(PROBE_DIR)/selftest.log 2>&1; then \
+	  echo "bench probes passed without the probes"; exit 1; fi
+	@grep -c '^FAIL ' $(PROBE_DIR)/selftest.log | sed 's/^/bench probes: without the probes, runs failed: /'
+
+.PHONY: bench-probes-unprobed
+bench-probes-unprobed:
+	$(call run_probes,,$(PROBE_DIR)/selftest)
