@@ -139,7 +139,8 @@ clean:
 # Landing check
 # ----------------------------------------------------------------------
 # The test command of the README. Function checks of the sign-off
-# command, the flow through placement with its own checks, equivalence
+# command, the bench with its RTL probes, the flow through placement with
+# its own checks, equivalence
 # of the placed netlist, the early sign-off on the placed DEF and the
 # floorplan and scan targets.
 CI_DIR    = $(BUILD)/ci
@@ -147,7 +148,8 @@ SIGNOFF   = signoff run signoff/huchen_vrf.toml -j 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow place equivalence ci-early check-floorplan check-floorplan-selftest
+ci: ci-function bench-probes bench-probes-selftest ci-flow place equivalence ci-early check-floorplan \
+    check-floorplan-selftest
 
 ci-function:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function
@@ -179,7 +181,7 @@ signoff-run:
 
 project-signoff:
 	@status=0; \
-	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift \
+	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift bench-probes bench-probes-selftest \
 	      check-targets-selftest port-skew-selftest xprop-selftest scan-shift-selftest check-floorplan-selftest; do \
 	    $(MAKE) --no-print-directory $$target TARGETS_DEF=$(FINAL_DEF) TARGETS_SKIP= SKEW_DEF=$(FINAL_DEF) \
 	      PLACED_NETLIST=$(FINAL_V) XPROP_NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \

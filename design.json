@@ -64,10 +64,10 @@
       "+test=table_write",
       "+test=illegal",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_pulse",
-      "+test=one_word",
-      "+test=regmap"
+      "+test=apb_reset,apb_reset_edge,apb_reset_held",
+      "+test=reset_pulse,core_reset_apb",
+      "+test=one_word,read_done",
+      "+test=regmap,apb_pending"
     ]
   },
   "spec": "doc/plan.rst",

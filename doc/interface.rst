@@ -298,7 +298,9 @@ up to three ``pclk`` cycles. An access to a core register that starts
 inside that window completes as if it had started before the reset. A
 write is then posted and later discarded, with STATUS.DROPPED set. A read
 waits until the reset is seen and completes with ``apb_pslverr``. A write
-is never both reported as discarded and applied.
+that is reported as discarded is never applied after the reset. The core
+may have applied it just before the reset, whose defaults then replace
+it, so software sees the same result in both cases.
 
 The ports may take a transfer from the third rising ``clk`` edge after
 ``rst_n`` rises. A command or word offered from the release onwards is
@@ -320,9 +322,10 @@ back. STATUS.PENDING also shows a write held by the core, so after an APB
 reset it stays 1 until a surviving write has been applied.
 
 The APB port may take a transfer from the third rising ``pclk`` edge
-after ``presetn`` rises. STATUS reads 1 in PENDING at the third and fourth
-edges, while the core's state crosses to ``pclk``, and an access to a core
-register waits for those two cycles before it is decided.
+after ``presetn`` rises. A STATUS read that ends at the third or fourth
+edge reads PENDING as 1, while the core's state crosses to ``pclk``, and
+an access to a core register waits for those two cycles before it is
+decided.
 
 6.3 Defaults
 ------------
@@ -429,10 +432,11 @@ reach other slaves on the same bus to stop the traffic that holds the
 write back.
 
 Reads of CTRL, ERROR and TABLE cross the same handshake. The access
-phase holds ``apb_pready`` low until the value returns, within eight
-``pclk`` cycles. A read returns the applied value. An access that follows
-a completed core-register transfer may wait up to four ``pclk`` cycles
-while the handshake returns to idle.
+phase holds ``apb_pready`` low until the value returns, for at most
+eight wait states. A read returns the applied value. An access that
+follows a completed core-register transfer may take up to four more wait
+states while the handshake returns to idle. A refused access and a
+posted write end without a wait state.
 
 9 Test ports
 ============
