@@ -91,8 +91,9 @@ set cts_max_skew     25
 set cts_trunk_rule   {clock_trunk *1 *2}
 set sram_clock_lead  50
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_trim  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                      BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The ECO keeps the tree and must hold 110 ps on every pin at SS. A BUFx2
+# at an SRAM clock pin drove 158 ps, so the trim starts at BUFx4.
+set sram_clock_trim  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set port_skew_max    30
 set port_skew_aim    20
 set rehang_radius    40
