@@ -236,8 +236,12 @@ review. They are listed in the same way.
      - None. Test mode is no functional mode, and the shift mode holds
        ``rst_n`` high. Found by analysis of a surviving mutant (the
        first stage of the request synchronizer left without reset).
-     - Analysis only, not simulated.
-     - not run
+     - A simulation outside the bench, with ``test_mode`` high and
+       ``rst_n`` pulses of about 1.5 ns 8.6 to 18 ns after a posted
+       write, left PENDING set in 28 of 60 trials. No bench run holds
+       it, because the specification defines no APB traffic in test
+       mode.
+     - reproduced, not in the bench
    * - L3
      - ``presetn`` to the APB outputs without a bound. The path through
        the synchronizer's clear arc and the ``pready`` gate cannot take
@@ -249,3 +253,110 @@ review. They are listed in the same way.
      - Bench run ``test=apb_reset`` checks the outputs 20 ps after the
        reset falls.
      - passes
+
+5 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements gave the cases below.
+Each was worked through the design as built and given a directed run or
+an assertion in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Run
+   * - S1
+     - Overwrite of a register still being read. ``rd0`` accepts a
+       64-word read, the consumer stalls and the port stops fetching
+       with most words unread. The sequencer, which sees only the
+       accepted command, issues a load into the same register, and the
+       read returns old and new words mixed. Read channels had no
+       ``done`` output to wait for.
+     - high
+     - Every read channel gets ``seq_rdN_done``, pulsed two cycles
+       after the grant of its last word, once the bank has been read.
+       A write accepted in that cycle or later changes no word of the
+       read.
+     - Bench run ``test=read_done``.
+     - passes, bench at 738a921
+   * - S2
+     - Second APB write while one is pending. The plan let it wait in
+       its access phase until the core was idle, which holds the APB
+       bus for as long as traffic runs. Software then cannot poll
+       STATUS or stop a sequencer controlled over the same bus.
+     - high
+     - One write is outstanding. While STATUS.PENDING is 1, an access to
+       a core register completes at once with ``apb_pslverr`` and has
+       no effect.
+     - Bench run ``test=apb_pending`` and an assertion on the length of
+       every APB access phase.
+     - passes, bench at 738a921
+   * - S3
+     - APB reset at the edge where the request rises. With the held
+       address and data loaded at that edge, a reset arriving through
+       the flops' D inputs could leave the request set and some data
+       bits at their reset value.
+     - medium
+     - Already handled. The held flag, address and data are loaded one
+       ``pclk`` cycle before the request rises, in flops without reset.
+     - Assertion that the bridge's held values are stable from the
+       edge before the request rises until it falls, and bench run
+       ``test=apb_reset_edge``.
+     - passes, bench at 738a921
+   * - S4
+     - Core-reset flag read straight by APB logic. The flag is set
+       asynchronously by ``rst_n``, and it reached the APB state machine
+       and ``apb_pready`` through a single ``pclk`` flop, which can
+       resolve late.
+     - medium
+     - The flag passes through a two-flop synchronizer before any APB
+       logic reads it. A transfer that starts on a stale view is either
+       aborted before its request rises or sends a request that the
+       core ignores, because the flag stays set for at least two
+       ``pclk`` edges.
+     - Bench run ``test=core_reset_apb`` with short ``rst_n`` pulses
+       swept across ``pclk`` edges during APB transfers.
+     - passes, bench at 738a921
+   * - S5
+     - Pending write after an APB reset alone. The core had copied a
+       posted write and waited for an idle cycle when ``presetn`` was
+       pulsed. STATUS.PENDING was cleared with the APB side, so software
+       read 0 while the write was still to be applied.
+     - medium
+     - A write copied by the core survives and is applied once.
+       STATUS.PENDING also reads the core's held-write flag through a
+       synchronizer, and core-register accesses wait until that
+       synchronizer has settled after the reset.
+     - Bench run ``test=apb_reset_held``.
+     - passes, bench at 738a921
+
+The bench runs of commit 738a921 gave the figures below, with the RTL
+probes compiled in (``make bench-probes``).
+
+=======  ==============================================================
+Finding  Result
+=======  ==============================================================
+S1       A load offered in the cycle of ``seq_rd0_done`` was taken at
+         the pulse's own edge, and all 64 words of the stalled read came
+         back old. A load taken before the pulse gave 13 old and 51 new
+         words. Mixed commands gave one pulse per command on each port,
+         in order, and none during a core reset.
+S2       With the core busy, 24 accesses to core registers behind a
+         pending write ended with ``apb_pslverr`` and no wait state. The
+         longest core-register access in any run took 5 wait states,
+         against a bound of 14.
+S3       ``presetn`` at 12 offsets around the request edge left every
+         entry whole (5 old, 7 new), and the held transfer never changed
+         while the request was high.
+S4       Over 120 ``rst_n`` pulses of 1.25 to 20 ns across APB transfers,
+         no write came back applied with DROPPED set, and every read
+         ended with ``apb_pslverr`` or the right value.
+S5       STATUS read PENDING as 1 from the third edge after the APB reset
+         until the held write was applied, which happened exactly once.
+=======  ==============================================================
