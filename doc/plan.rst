@@ -713,9 +713,12 @@ and the SRAM share of power and static drop.
 10 Measured outline and RTL freeze
 ==================================
 
-The RTL is frozen at commit d94ab62. A later change to it needs a reason
-from a report, a review or a failing test, and its commit names that
-reason. The routed layout of run r04 gives the outline below.
+The RTL was frozen at commit d94ab62. A later change to it needs a
+reason from a report, a review or a failing test, and its commit names
+that reason. The second plan review (cases S1, S2, S4 and S5 of the
+Huchen-VRF plan review) changed it at commit 516f37a, which is the
+frozen RTL from then on. The outline did not move. The routed layout of
+run r04 gives the outline below.
 
 ============================  ===========================================
 Figure                        Value
