@@ -251,3 +251,160 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: $(HANDOFF_DIR)/sd
 
 $(HANDOFF_DIR)/sdc.tcl: $(HANDOFF_DIR)/sdc.hash
 	cp $(SDC_HELPER) $@
+
+# ----------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------
+# A scripted ECO on the routed base database closes hold and slew again
+# at the aging figures of the next stepping (10 ps of hold uncertainty,
+# 110 ps of transition on signal nets). It writes into $(ECO_DIR) and
+# leaves the base results as they are. Its GDS and hand-off views come
+# from the base rules, called again with the ECO folder as the final
+# folder, so the rules of this section stand only in the outer call.
+ECO_DIR          = $(BUILD)/eco
+ECO_SDC          = constraints/eco/huchen_vrf_eco_func.sdc
+ECO_SDC_FILES    = $(sort $(wildcard constraints/eco/*.sdc))
+ECO_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/eco.tcl $(sort $(wildcard constraints/*.sdc constraints/eco/*.sdc))
+ECO_DEF          = $(ECO_DIR)/huchen_vrf.def
+ECO_V            = $(ECO_DIR)/huchen_vrf.v
+ECO_GDS          = $(ECO_DIR)/huchen_vrf.gds
+ECO_SIGNOFF      = signoff run signoff/huchen_vrf_eco.toml -j 8 -D build=$(BUILD)
+ECO_SIGNOFF_DIR  = $(ECO_DIR)/signoff
+ECO_CHECKS_DIR   = $(ECO_DIR)/checks
+ECO_HOLD_PS      = 10
+ECO_SLEW_PS      = 110
+ECO_FLAT_SDC     = $(ECO_DIR)/constraints
+HANDOFF_ECO_DIR  = build/handoff/eco
+ECO_AS_FINAL     = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_DIR) PNR_DIR=$(ECO_DIR) -o $(ECO_DIR)/route.def
+
+.PHONY: eco eco-signoff eco-signoff-run eco-checks eco-sdc eco-sdc-selftest eco-moves eco-moves-selftest \
+        handoff-eco
+
+ifneq ($(FINAL_DIR),$(ECO_DIR))
+
+eco: $(ECO_DEF) $(ECO_V) $(ECO_GDS)
+
+# The stamp names the constraint files itself, because the checks call
+# make again with other values of SDC and ECO_SDC_FILES.
+$(ECO_DIR)/eco.hash: FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_SETTINGS))
+
+# The repair reads the base sign-off's parasitics of the layout that it
+# starts from, so the base sign-off runs first, and files older than the
+# routed layout are refused. Every sign-off run writes these files again
+# with a new date line, so the ECO follows a stamp of their content
+# without it. The ECO writes its DEF last, once its own checks have
+# passed.
+ECO_PARASITICS = $(SIGNOFF_DIR)/parasitics
+ECO_SPEF       = $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+
+$(ECO_DIR)/parasitics.hash: FORCE
+	@mkdir -p $(@D)
+	@for spef in $(ECO_SPEF); do \
+	  test -s $$spef || { echo "eco: no $$spef, run the base sign-off first"; exit 1; }; \
+	  test $$spef -nt $(PNR_DIR)/route.def || { echo "eco: $$spef is older than the routed layout"; exit 1; }; \
+	done
+	@sum=$$(for spef in $(ECO_SPEF); do echo $$spef; grep -v '^\*DATE ' $$spef; done | sha256sum | cut -c1-64); \
+	 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; fi
+
+$(ECO_DEF): $(ECO_DIR)/eco.hash $(ECO_DIR)/parasitics.hash $(PNR_DIR)/route.def
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "eco: $(ECO_DIR)/logs/eco.log"
+	@ECO_DIR=$(ECO_DIR) ECO_PARASITICS=$(ECO_PARASITICS) SDC=$(ECO_SDC) \
+	  $(PNR_COMMAND) -log $(ECO_DIR)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/eco.log; exit 1; }
+
+$(ECO_V): $(ECO_DEF) ;
+
+$(ECO_GDS): $(ECO_DEF) FORCE
+	@$(ECO_AS_FINAL) $@
+
+# Sign-off of the ECO, then the project's own checks on its outputs. Every
+# part runs, and the target fails if any part failed.
+eco-signoff: eco
+	@status=0; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	  exit $$status
+
+eco-signoff-run:
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+eco-checks:
+	@status=0; \
+	  for target in eco-sdc eco-sdc-selftest eco-moves eco-moves-selftest eco-equivalence \
+	      eco-equivalence-selftest; do \
+	    $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	  done; \
+	  $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(ECO_DEF) TARGETS_SKIP= \
+	    || { echo "check-targets: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory port-skew SKEW_DEF=$(ECO_DEF) SDC=$(ECO_SDC) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    || { echo "port-skew: FAIL"; status=1; }; \
+	  exit $$status
+
+# Aging figures of the ECO constraint files, read on the ECO netlist
+eco-sdc:
+	@test -f $(ECO_V) || { echo "eco_sdc: FAIL, no netlist $(ECO_V)"; exit 1; }
+	@test -n "$(ECO_SDC_FILES)" || { echo "eco_sdc: FAIL, no constraint file"; exit 1; }
+	@mkdir -p $(ECO_CHECKS_DIR)/eco_sdc
+	@status=0; \
+	  for sdc in $(ECO_SDC_FILES); do \
+	    name=$$(basename $$sdc .sdc); \
+	    PNR_DIR=$(ECO_CHECKS_DIR)/eco_sdc ECO_SDC=$$sdc ECO_SDC_NETLIST=$(ECO_V) ECO_SDC_OUT=$(ECO_CHECKS_DIR)/eco_sdc \
+	      ECO_HOLD_PS=$(ECO_HOLD_PS) ECO_SLEW_PS=$(ECO_SLEW_PS) $(ECO_TIMER) -log $(ECO_CHECKS_DIR)/eco_sdc/$$name.log \
+	      scripts/check_eco_sdc.tcl > $(ECO_CHECKS_DIR)/eco_sdc/$$name.out 2>&1; result=$$?; \
+	    grep -E '^(PASS|FAIL) |^eco_sdc: ' $(ECO_CHECKS_DIR)/eco_sdc/$$name.out; \
+	    if [ $$result -ne 0 ] || ! grep -q '^eco_sdc: PASS' $(ECO_CHECKS_DIR)/eco_sdc/$$name.out; then \
+	      tail -n 3 $(ECO_CHECKS_DIR)/eco_sdc/$$name.out; status=1; fi; \
+	  done; \
+	  exit $$status
+
+ECO_SDC_CASES = $(wildcard tests/cases/eco_sdc/*.sdc)
+eco-sdc-selftest:
+	@test -f $(ECO_V) || { echo "eco_sdc: FAIL, no netlist $(ECO_V)"; exit 1; }
+	@for sdc in $(ECO_SDC_CASES) tests/cases/eco_sdc/missing.sdc; do \
+	  if $(MAKE) --no-print-directory eco-sdc ECO_SDC_FILES=$$sdc \
+	      ECO_CHECKS_DIR=$(ECO_CHECKS_DIR)/selftest/$$(basename $$sdc .sdc); then \
+	    echo "eco_sdc passed $$sdc"; exit 1; fi; \
+	done
+	@echo "eco_sdc fails every bad constraint file, as it must"
+
+# Moves against the base routed layout
+ECO_LEFS = $(addprefix --lef ,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef))
+eco-moves:
+	python3 scripts/check_eco_moves.py --start $(FINAL_DEF) --eco $(ECO_DEF) $(ECO_LEFS)
+
+ECO_MOVES_CASES = $(ECO_CHECKS_DIR)/selftest/eco_moves
+eco-moves-selftest:
+	python3 tests/cases/eco_moves/make_case.py $(ECO_MOVES_CASES)
+	python3 scripts/check_eco_moves.py --start $(ECO_MOVES_CASES)/start.def --eco $(ECO_MOVES_CASES)/good.def $(ECO_LEFS)
+	for case in moved removed macros registers; do \
+	  if python3 scripts/check_eco_moves.py --start $(ECO_MOVES_CASES)/start.def \
+	      --eco $(ECO_MOVES_CASES)/bad_$$case.def $(ECO_LEFS) > $(ECO_MOVES_CASES)/bad_$$case.log; then \
+	    echo "check_eco_moves passed bad_$$case.def"; exit 1; fi; \
+	  grep "^FAIL  $$case " $(ECO_MOVES_CASES)/bad_$$case.log || exit 1; \
+	done
+	@echo "check_eco_moves fails every bad case on its own item, as it must"
+
+# ----------------------------------------------------------------------
+# Hand-off views of the ECO
+# ----------------------------------------------------------------------
+# The hand-off rules take the constraint files from one folder, so the
+# base files and the ECO files are laid side by side, each ECO file then
+# sourcing its base file from its own folder.
+ECO_FLAT_FILES = $(addprefix $(ECO_FLAT_SDC)/,$(notdir $(CONSTRAINTS) $(ECO_SDC_FILES)))
+
+$(ECO_FLAT_SDC)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FLAT_SDC)/%.sdc: constraints/eco/%.sdc
+	@mkdir -p $(@D)
+	sed 's|\[file dirname \[info script\]\] \.\. |[file dirname [info script]] |' $< > $@
+	@if grep -n '\.\. ' $@; then echo "$@: still sources a file of another folder"; rm -f $@; exit 1; fi
+
+handoff-eco: eco $(ECO_FLAT_FILES)
+	@$(ECO_AS_FINAL) handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) SDC=$(ECO_FLAT_SDC)/$(notdir $(ECO_SDC)) \
+	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+
+endif
