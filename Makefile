@@ -161,9 +161,11 @@ ci-early: $(PNR_DIR)/place.def
 # Sign-off
 # ----------------------------------------------------------------------
 # The whole sign-off run on the final layout, then the project's own
-# checks of what the command does not measure. The floorplan targets are
-# held on the placed design, before the tree and hold buffers add their
-# area. Every part runs, and the target fails if any part failed.
+# checks of what the command does not measure, then the ECO revision and
+# its sign-off. The ECO starts from the base sign-off's parasitics, so it
+# comes last. The floorplan targets are held on the placed design, before
+# the tree and hold buffers add their area. Every part runs, and the
+# target fails if any part failed.
 SIGNOFF_DIR = $(BUILD)/signoff
 FINAL_DEF   = $(FINAL_DIR)/huchen_vrf.def
 FINAL_V     = $(FINAL_DIR)/huchen_vrf.v
@@ -173,6 +175,7 @@ signoff: final
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory project-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.

@@ -22,6 +22,7 @@ r02    e06a54f  detailed placement   +268.9    0         -- (2)    0 (3)     -- 
 r03    107a6eb  GDS, sign-off        +247.1    0         +6.2      0         1,469  6,230       r03_first_signoff.rst
                                                                              (4)
 r04    db77e95  GDS, sign-off        +242.3    0         +4.7      0         0      6,219       r04_signoff.rst
+r05    0db8eb3  GDS, sign-off        +267.6    0         +5.3      0         0      6,268       r05_signoff.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:
