@@ -155,9 +155,9 @@ that test or run has been made yet.
        which the slack and electrical checks apply, and a project check
        holds those files to the figures.
      - ECO sign-off configuration, and the project check on the ECO
-       constraint files seen to fail on a file left at the base figures.
-       The check is not yet written.
-     - not yet run
+       constraint files (``make eco-sdc``), seen to fail on a file left
+       at the base figures and on one that raises one clock only.
+     - passes, run r06
    * - R11
      - Cell limit passing three times the planned size. The cell limit of
        96,000 lets the size check pass up to 144,000 cells, against about

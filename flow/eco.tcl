@@ -19,6 +19,7 @@ set eco_hold_margin  3
 set eco_slew_margin  10
 set eco_moved_max    0.02
 set eco_rounds_max   4
+set eco_routed_rounds 2
 set span_layers      M6-M7
 file mkdir $eco_reports
 file delete -force $eco_dir/$design.def
@@ -288,30 +289,35 @@ foreach inst [concat $locked $frozen_locked] {
 check_placement
 
 # Changes against the start
-set added {}
-set resized {}
-set moved {}
-set kept 0
-foreach inst [$block getInsts] {
-  if {![is_cell [$inst getMaster]]} {
-    continue
+proc start_changes {} {
+  global block start
+  set added {}
+  set resized {}
+  set moved {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![is_cell [$inst getMaster]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      lappend added $name
+      continue
+    }
+    incr kept
+    lassign [dict get $start $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
   }
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    lappend added $name
-    continue
-  }
-  incr kept
-  lassign [dict get $start $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend moved $name
-  }
+  list $added $resized $moved $kept
 }
+
+lassign [start_changes] added resized moved kept
 set placed  [dict size $start]
-set removed [expr {$placed - $kept}]
 set changed [lsort -unique [concat $added $resized $moved]]
 
 # ----------------------------------------------------------------------
@@ -342,35 +348,175 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 
 # The total of the final congestion table is the overflow.
-log_begin $eco_reports/eco_global.log
-global_route -end_incremental -verbose
-log_end
-set channel [open $eco_reports/eco_global.log]
-set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $channel]]
-close $channel
-if {[llength $totals] == 0} {
-  error "eco: no congestion table in $eco_reports/eco_global.log"
+proc end_global_route {log} {
+  log_begin $log
+  global_route -end_incremental -verbose
+  log_end
+  set channel [open $log]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $channel]]
+  close $channel
+  if {[llength $totals] == 0} {
+    error "eco: no congestion table in $log"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow > 0} {
+    error "eco: global route overflow of $overflow"
+  }
+  return $overflow
 }
-set overflow [lindex $totals end]
-if {$overflow > 0} {
-  error "eco: global route overflow of $overflow"
-}
+
+set overflow [end_global_route $eco_reports/eco_global.log]
 write_db $eco_dir/eco_placed.odb
 
 # ----------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement
+proc fill_and_route {} {
+  global fill_cells eco_reports route_iterations
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $eco_reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  file delete -force $eco_reports/eco_drc_final.rpt
+  hook_check_routing $eco_reports/eco_drc_final.rpt
+  set drc_report [open $eco_reports/eco_drc_final.rpt]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $drc_report]]]
+  close $drc_report
+  return $count
+}
 
-detailed_route -output_drc $eco_reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set drc_count [fill_and_route]
 
-file delete -force $eco_reports/eco_drc_final.rpt
-hook_check_routing $eco_reports/eco_drc_final.rpt
-set drc_report [open $eco_reports/eco_drc_final.rpt]
-set drc_count [llength [regexp -all -inline -line {^violation type:} [read $drc_report]]]
-close $drc_report
+# ----------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------
+# The first repair judged the nets that it touched on estimates, and
+# their routed wires can come out slower. The flow's extraction also
+# puts a net with many vias well under sign-off's: a scan input net read
+# 109 ps here and 128 ps there. Pins over the limit less the margin on
+# the routed wires are therefore repaired again, and the nets of every
+# cell that this changes are routed again, for a bounded number of
+# rounds.
+proc routed_slew_pins {} {
+  global clock_nets eco_slew_margin
+  set limit [expr {[sta::max_slew_check_limit] * (1 - $eco_slew_margin / 100.0)}]
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || [get_full_name $net] in $clock_nets
+        || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc cell_state {} {
+  global block
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_cell [$inst getMaster]]} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $state
+}
+
+set routed_rounds 0
+set routed_touched 0
+for {set round 1} {$round <= $eco_routed_rounds} {incr round} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $eco_dir/routed_$round.spef
+  read_spef $eco_dir/routed_$round.spef
+  set slow_pins [routed_slew_pins]
+  puts "eco: routed round $round finds [llength $slow_pins] pins over the slew target"
+  if {[llength $slow_pins] == 0} {
+    break
+  }
+  incr routed_rounds
+  set before_state [cell_state]
+  set before_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before_nets [$net getName] [net_pins $net]
+    }
+  }
+
+  foreach inst $frozen_locked {
+    $inst setPlacementStatus LOCKED
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_slew
+  unset_dont_use $hold_cells
+  foreach mode {func shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+  }
+  set_dont_use $hold_cells
+  read_mode func
+
+  set relocked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_state $name]
+        && [lindex [dict get $before_state $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend relocked $inst
+    }
+  }
+  detailed_placement
+  foreach inst [concat $relocked $frozen_locked] {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set round_changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_cell [$inst getMaster]] && (![dict exists $before_state $name]
+        || [dict get $before_state $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]])} {
+      lappend round_changed $name
+    }
+  }
+  set round_changed [lsort -unique $round_changed]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set touch [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins}]
+    foreach pin $pins {
+      if {!$touch && [lsearch -exact -sorted $round_changed [lindex [split $pin /] 0]] >= 0} {
+        set touch 1
+      }
+    }
+    if {$touch} {
+      incr routed_touched
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: routed round $round changes [llength $round_changed] cells"
+  set overflow [end_global_route $eco_reports/eco_global_routed$round.log]
+  set drc_count [fill_and_route]
+  if {$drc_count > 0} {
+    break
+  }
+}
+
+lassign [start_changes] added resized moved kept
+set removed [expr {$placed - $kept}]
+set changed [lsort -unique [concat $added $resized $moved]]
 
 check_placement
 global_connect
@@ -435,6 +581,8 @@ foreach {label value} [list {*}$before {*}$after \
   "cells moved"            [format "%d (%.2f%% of %d)" [llength $moved] [expr {100 * $moved_share}] $placed] \
   "cells removed"          $removed \
   "nets routed again"      $touched \
+  "routed repair rounds"   $routed_rounds \
+  "nets routed again after" $routed_touched \
   "global route overflow"  $overflow \
   "routing DRC markers"    $drc_count \
   "cells"                  $cells \
