@@ -71,8 +71,12 @@ The project's own checks on the final layout gave the lines below.
    bench probes: PASS, 12 runs
    check_floorplan: 0 items failed
 
-The routed bus spans read 44.4 to 88.6 ps at SS in the route stage's own
-extraction. The deck ran on 76 of 378 windows, as the command draws
+The route stage's report gives the bus spans 44.4 to 88.6 ps at SS, but
+that report still reads the global-route estimates: the tool's timer
+takes an extraction only through a written and read SPEF, which
+``flow/route.tcl`` does not do. The ECO trial read the same spans at up
+to 111 ps on sign-off's extraction (run r06). Only sign-off's figures are
+recorded. The deck ran on 76 of 378 windows, as the command draws
 them. The SRAM has only a typical view, so its timing, power and the
 static drop are estimates. The mutant that survives (the first stage of
 the request synchronizer left without reset) is seen only in test mode

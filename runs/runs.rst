@@ -23,6 +23,7 @@ r03    107a6eb  GDS, sign-off        +247.1    0         +6.2      0         1,4
                                                                              (4)
 r04    db77e95  GDS, sign-off        +242.3    0         +4.7      0         0      6,219       r04_signoff.rst
 r05    0db8eb3  GDS, sign-off        +267.6    0         +5.3      0         0      6,268       r05_signoff.rst
+r06    34fbbca  ECO, sign-off        +267.3    0         +2.1 (5)  0         0      6,306       r06_eco.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:
@@ -34,6 +35,7 @@ Notes on the table:
 3. A trial global route at the end of placement, not a routing stage.
 4. Markers of the rule deck in the sign-off run; the router's own check
    found none.
+5. Hold slack with the ECO revision's 10 ps uncertainty.
 
 Slack from r03 on is the sign-off command's, on its own extraction.
 Area in r03 and r04 includes the clock tree and hold buffers.

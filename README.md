@@ -10,54 +10,67 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run r04: the SRAM row across the
-middle, the write side and control in the north band, the read side in the
-south band, and the refill bus on M5 and M7 over the channel between banks 3
-and 4. `doc/layout_placed.png` shows the placed cells alone.
+The picture shows the routed base revision of run r05: the SRAM row across
+the middle, the write side and control in the north band, the read side in
+the south band, and the refill bus over the channel between banks 3 and 4.
+`doc/layout_placed.png` shows the placed cells alone.
 
 ## Status
 
-The RTL is frozen at commit d94ab62; a later change to it needs a reason
-from a report, a review or a failing test. The testbench, constraints and the
-whole flow from synthesis to GDS and the hand-off views are in place.
+The RTL is frozen at commit 516f37a, where the second plan review added
+read done pulses, one outstanding APB write, a two-flop view of the
+core-reset flag and a STATUS.PENDING that follows the core's held write
+(cases S1 to S5 in `doc/design_review.rst`). A later change needs a reason
+from a report, a review or a failing test.
 
-Closed: the base revision. The whole sign-off run on its routed layout (run
-r04, commit db77e95) ends in SIGNOFF PASS in both modes at every corner, and
-the project's own checks pass on the same layout.
+Closed:
+
+* The base revision. The whole sign-off run on its routed layout (run r05,
+  commit 0db8eb3) ends in SIGNOFF PASS in both modes at every corner, and
+  the project's own checks pass on the same layout.
+* The ECO revision. The scripted ECO (`flow/eco.tcl`) on the routed base
+  database closes 10 ps of hold uncertainty and 110 ps of transition. Its
+  whole sign-off run (run r06, commit 34fbbca) ends in SIGNOFF PASS in both modes at every corner, and the
+  project's ECO checks pass (constraint figures, cell moves, equivalence
+  with the base netlist, size targets and port skew).
 
 Open:
 
-* The requirements ask for about 48,000 placed cells. The full function holds
-  28,991 at placement and 37,751 routed, and no logic is added to reach a
-  size. This and the locked cell limit, which states 96,000 as the planned
-  size, stand in `signoff/pending`.
-* The ECO revision (10 ps hold uncertainty, 110 ps transition) is not
-  started. The base hold slack of 4.7 ps is short of the ECO's margin.
+* The requirements ask for about 48,000 placed cells. The full function
+  holds 29,461 at placement and 38,776 routed, and no logic is added to
+  reach a size. This and the locked cell limit, which states 96,000 as the
+  planned size, stand in `signoff/pending`.
 * The SRAM model has a typical view only, so every figure that rests on it
   (its timing, power and the static drop) is an estimate.
+* Weaknesses are listed in `doc/design_review.rst`, section 4: a request
+  lost in test mode after a very short core reset (L2, the one surviving
+  mutant), and no timing bound on `presetn` to the APB outputs (L3). The
+  deck checks 76 of the die's 378 windows, as the sign-off command draws
+  them.
 
 ## Targets and results
 
-Figures come from run r04 on commit db77e95 unless the row says
-otherwise. Run records are in `runs/`, and `runs/signoff.csv` holds the
-figures of that run.
+Base figures come from run r05 on commit 0db8eb3 and ECO figures from run
+r06 on commit 34fbbca. Run records are in `runs/`, and `runs/signoff.csv`
+holds the figures of both runs.
 
-| Target | Requirement | Measured | Source | State |
+| Target | Requirement | Base (r05) | ECO (r06) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +242.3 ps | r04, sign-off slack | met |
-| Hold | 5 ps uncertainty, FF corner | hold slack +4.7 ps | r04, sign-off slack | met |
-| Max transition | 160 ps on signal nets | no violation; bus spans 109.7 ps at most | r04, sign-off electrical | met |
-| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | applied; port registers within 18.1 ps of the mean | r04, sign-off sdc and clocks | met |
-| Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | bench `test=workload` | met |
-| Read latency | at most 6 cycles | 5 cycles | bench `test=latency` | met |
-| Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | every bench run | met |
-| Utilization | 50% | 51.3% placed, 53.4% routed | r04 | met |
-| Aspect ratio | about 1.2 | 1.198 | r04 | met |
-| SLVT share | at most 28% of cells | 2.6% | r04, own check | met |
-| Hold buffers | under 8% of cell area | 7.1% | r04, own check | met |
-| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.19% (estimate, typical-only SRAM view) | r04, sign-off ir | met |
-| Power | not specified | 68.9 mW on the workload (estimate) | r04, sign-off power | recorded |
-| Placed cells | about 48,000 | 37,751 routed, 28,991 placed | r04 | open, see `signoff/pending` |
+| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +267.6 ps | setup slack +267.3 ps | met |
+| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +5.3 ps | hold slack +2.1 ps | met |
+| Max transition on signal nets | 160 ps (ECO: 110 ps) | no violation | no violation | met |
+| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 520 cells added, 282 resized, 94 moved (0.24%); proved equivalent to the base netlist | met |
+| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 19.1 ps of the mean | port registers within 21.2 ps of the mean | met |
+| Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | same RTL | met |
+| Read latency | at most 6 cycles | 5 cycles | same RTL | met |
+| Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | same RTL | met |
+| Utilization | 50% | 51.3% placed, 53.6% routed | 53.7% routed | met |
+| Aspect ratio | about 1.2 | 1.198 | same outline | met |
+| SLVT share | at most 28% of cells | 0.2% | 0.2% | met |
+| Hold buffers | under 8% of cell area | 7.24% | 7.38% | met |
+| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.30% (estimate) | 1.26% (estimate) | met |
+| Power | not specified | 68.8 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
+| Placed cells | about 48,000 | 38,776 routed, 29,461 placed | 39,296 routed | open, see `signoff/pending` |
 
 ## Building
 
@@ -68,15 +81,19 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make synth` | synthesized netlist, `build/huchen_vrf/synth/` |
 | `make place` | floorplan, scan insertion, global and detailed placement, `build/huchen_vrf/pnr/` |
 | `make final` | clock tree, routing, final DEF, netlist and GDS, `build/huchen_vrf/final/` |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `make signoff` | the whole sign-off run on the final layout and the project's own checks, then the ECO and its sign-off and checks |
+| `make eco` | the ECO revision from the routed base and the base sign-off's parasitics, `build/huchen_vrf/eco/` |
+| `make eco-signoff` | the whole sign-off run on the ECO layout, then the project's ECO checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/` |
+| `make handoff-eco` | the same views of the ECO revision, `build/handoff/eco/` |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
 | `make ci` | the landing check (below) |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through detailed placement (which stops on
+bench, coverage and mutant checks, the bench again in the simulator with the
+RTL probes of the configuration bridge, the flow through detailed placement (which stops on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the floorplan and scan target
@@ -96,7 +113,7 @@ Python 3 and GNU make are used as installed.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, the reference model and the SRAM simulation model |
-| `constraints/` | constraints of the `func` and `shift` modes |
+| `constraints/` | constraints of the `func` and `shift` modes, and in `eco/` those of the ECO revision |
 | `flow/` | floorplan, pins, macros, grid, placement, scan and later stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off limits, configuration and open items |
