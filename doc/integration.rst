@@ -159,8 +159,11 @@ block has to be agreed before the block's grid is frozen.
 8 Views
 =======
 
-``make handoff`` builds the views below under ``build/handoff/base/``.
-The ECO revision will have its own folder, ``build/handoff/eco/``.
+``make handoff`` builds the views below under ``build/handoff/base/``,
+and ``make handoff-eco`` builds the same views of the ECO revision under
+``build/handoff/eco/``. The ECO revision's constraint files are those of
+``constraints/eco/``, which raise the hold uncertainty to 10 ps and set
+110 ps of max transition.
 
 ==========================  ==============================================
 File                        Content
@@ -184,15 +187,16 @@ No port path passes an SRAM. The Liberty views therefore do not rest on
 the SRAM's typical-only view. Figures inside the block that do rest on it
 are marked as estimates in the run records.
 
-9 Not yet delivered
-===================
+9 Delivery notes
+================
 
-``make handoff`` builds every view of section 8 for the base revision.
-Its parasitics come from the sign-off run's extraction when that run has
-been made, and from the flow's own extraction otherwise, so the views
-are built after ``make signoff``. The timing views hold the clock tree
-without its 5% derate, and are exact only with propagated clocks at the
-parent. The ECO revision is not started. The pin order of section 2 and
-the drop split of section 7 hold until the parent asks for a change. The
-block's measured static drop is 1.19% of the supply (run r04), within
+``make handoff`` and ``make handoff-eco`` build every view of section 8
+for the two revisions. Their parasitics come from each revision's
+sign-off run when that run has been made, and from the flow's own
+extraction otherwise, so the views are built after ``make signoff``.
+The timing views hold the clock tree without its 5% derate, and are
+exact only with propagated clocks at the parent. The pin order of
+section 2 and the drop split of section 7 hold until the parent asks for
+a change. The block's measured static drop is 1.30% of the supply in the
+base revision (run r05) and 1.26% in the ECO revision (run r06), within
 its 2% share.

@@ -33,6 +33,9 @@ Closed:
   whole sign-off run (run r06, commit 34fbbca) ends in SIGNOFF PASS in both modes at every corner, and the
   project's ECO checks pass (constraint figures, cell moves, equivalence
   with the base netlist, size targets and port skew).
+* Hand-off. `make handoff` and `make handoff-eco` built both revisions'
+  GDS, LEF, Liberty and parasitics per corner, netlists, constraints and
+  pin order from runs r05 and r06.
 
 Open:
 
