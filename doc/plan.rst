@@ -526,7 +526,10 @@ gives the read crossbar the same 50 ps. The issue register to SRAM path
 loses 50 ps of setup, which it can spare because it stays inside the
 channel. At the fast corner the tree is faster and the offset smaller
 while the SRAM's hold stays at 50 ps. The offset is therefore checked at
-both corners, and hold buffers on SRAM inputs remain the fallback.
+both corners, and hold buffers on SRAM inputs remain the fallback. Each
+SRAM clock buffer is sized from BUFx4 up, because a BUFx2 drove 158 ps at
+SS and the ECO revision, which keeps the tree, must hold 110 ps on every
+pin.
 
 Operand queue entries, the row, tag and data of the bank issue
 registers, write buffer entries and table entries are clock-gated through
@@ -671,6 +674,13 @@ is proved equivalent to the base netlist. Its own constraint files raise
 the hold uncertainty to 10 ps and lower the maximum transition on signal
 nets from 160 ps to 110 ps, and the slack and electrical checks apply
 them. Both revisions are delivered.
+
+The ECO repairs first on the base sign-off's extraction of the routed
+layout, because the flow's own extraction puts single nets up to 30% off
+it. The nets that the ECO routes again are then judged on their routed
+wires and repaired once more, since the flow's extraction reads vias
+lighter than sign-off's. The clock tree is frozen in the ECO, so the base
+tree already holds 110 ps at every pin (section 6).
 
 9.2 Project checks
 ------------------
