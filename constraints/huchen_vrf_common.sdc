@@ -108,11 +108,27 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check from rst_n
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is bounded in the same way on its paths into registers. Its
-# paths to the APB outputs, through the clear arc of the synchronizer and
-# the pready gate, are left out of the bound, because the 4500 ps output
-# budget of pclk cannot fit inside 1250 ps.
+# The timer follows no path through a flop's asynchronous clear or
+# preset arc unless it is told to. presetn reaches the APB outputs only
+# that way, through the clear arc of the APB reset synchronizer, so the
+# arcs are followed. Every other path through them starts at a reset
+# input, bounded here, or at a synchronizer flop, timed as any path of
+# its clock.
+set sta_preset_clear_arcs_enabled 1
+
+# presetn is bounded in the same way on its paths into registers.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn] -to [all_registers]
+
+# presetn also reaches the APB outputs without a register, through the
+# clear arc of the APB reset synchronizer and the gates behind it
+# (pready, pslverr, prdata). The parent reads those outputs one pclk
+# period after presetn changes, so these paths are bounded to one APB
+# period. The bound counts the outputs' 4500 ps budget, which the timer
+# adds to a maximum delay that ends on a port with an output delay, and
+# so leaves 5500 ps inside the block. No clock latency is added, since
+# presetn has no clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] \
+    -to [get_ports -filter "direction == output" apb_*]
 
 # No hold check from presetn
 set_false_path -hold -from [get_ports presetn]
