@@ -16,7 +16,7 @@ ROUTED_PICTURE = doc/layout_routed.png
 
 export BUILD NETLIST SDC PNR_DIR FINAL_DIR
 
-.PHONY: all synth floorplan gpl place cts route final ci-flow picture routed-picture clean FORCE
+.PHONY: all synth floorplan gpl place cts route route-reports final ci-flow picture routed-picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -54,7 +54,7 @@ gpl: $(PNR_DIR)/gpl.def
 place: $(PNR_DIR)/place.def
 cts: $(PNR_DIR)/cts.def
 route: $(PNR_DIR)/route.def
-final: $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v $(FINAL_DIR)/huchen_vrf.gds
+final: $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v $(FINAL_DIR)/huchen_vrf.gds route-reports
 ci-flow: gpl
 
 $(PNR_DIR)/floorplan.hash: FORCE
@@ -91,6 +91,21 @@ $(PNR_DIR)/route.def: $(PNR_DIR)/route.hash $(PNR_DIR)/cts.def
 	$(call run_pnr,route)
 
 $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v: $(PNR_DIR)/route.def ;
+
+# Timing of each mode on the route stage's extraction, in a session of
+# its own, and the hold buffers by the path that they serve (func).
+ROUTE_MODES          = func shift
+ROUTE_REPORT_INPUTS  = flow/settings.tcl $(PNR_HOOKS) flow/route_report.tcl flow/hold_classes.tcl $(CONSTRAINTS)
+ROUTE_REPORTS        = $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/reports/route_timing_$(mode).rpt)
+route-reports: $(ROUTE_REPORTS)
+
+$(PNR_DIR)/route_report.hash: FORCE
+	$(call stamp,$(ROUTE_REPORT_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/reports/route_timing_%.rpt: $(PNR_DIR)/route_report.hash $(PNR_DIR)/route.def
+	@echo "route report $*: $(PNR_DIR)/logs/route_report_$*.log"
+	@ROUTE_MODE=$* $(PNR_COMMAND) -log $(PNR_DIR)/logs/route_report_$*.log flow/route_report.tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/route_report_$*.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------
 # GDS

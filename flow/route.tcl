@@ -55,18 +55,27 @@ global_route -start_incremental
 # checks their slew in every mode (the scan enable tree into the clock
 # gates). The cases are lifted for the repair and read again with the
 # constraints after it.
-foreach port $held_ports {
-  if {[llength [get_ports -quiet $port]] > 0 && $port ni {clk pclk}} {
-    unset_case_analysis [get_ports $port]
+proc repair_limits {} {
+  global held_ports slew_margin cap_margin
+  foreach port $held_ports {
+    if {[llength [get_ports -quiet $port]] > 0 && $port ni {clk pclk}} {
+      unset_case_analysis [get_ports $port]
+    }
   }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_sdc $::env(SDC)
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-read_sdc $::env(SDC)
+repair_limits
 
 unset_dont_use $slvt
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt
+
+# Setup repair rebuffers nets without a look at their slew: in a trial
+# of run r07 it left a BUFx3 driving 95 um of wire, 167 ps at SS on the
+# extraction. The limits are repaired once more behind it.
+repair_limits
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -213,7 +222,15 @@ write_verilog $final/$design.v
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
+# The timer takes an extraction only through a parasitics file, so the
+# routed wires are extracted, written and read back for each corner on
+# its own. Without this the reports below priced the global routes. The
+# file also serves route_report.tcl, which reports each mode from it.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/route.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $results/route.spef
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
