@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS = flow/settings.tcl $(PNR_HOOKS) flow/floorplan.tcl flow/macros
                    flow/pdn.tcl $(wildcard flow/scan_swap.tcl) $(CONSTRAINTS)
 GPL_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/gpl.tcl $(wildcard flow/scan_stitch.tcl) $(CONSTRAINTS)
 PLACE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/place.tcl $(CONSTRAINTS)
-CTS_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/cts.tcl $(CONSTRAINTS) /opt/signoff/sdc.tcl
+CTS_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/cts.tcl flow/scan_order.tcl $(CONSTRAINTS) /opt/signoff/sdc.tcl
 ROUTE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/route.tcl $(CONSTRAINTS)
 GDS_INPUTS       = flow/gds.py
 
@@ -83,6 +83,9 @@ $(PNR_DIR)/place.def: $(PNR_DIR)/place.hash $(PNR_DIR)/gpl.def
 
 $(PNR_DIR)/cts.def: $(PNR_DIR)/cts.hash $(PNR_DIR)/place.def
 	$(call run_pnr,cts)
+
+# The tree stage orders the chains again by leaf net.
+$(PNR_DIR)/scan_chains_cts.txt: $(PNR_DIR)/cts.def ;
 
 # The route stage writes the final DEF and netlist, and the routed DEF
 # last, so that a stopped run leaves no stale final files behind.
@@ -202,7 +205,8 @@ project-signoff:
 	  for target in check-targets port-skew xprop-rtl xprop-netlist scan-shift bench-probes bench-probes-selftest \
 	      check-targets-selftest port-skew-selftest xprop-selftest scan-shift-selftest check-floorplan-selftest; do \
 	    $(MAKE) --no-print-directory $$target TARGETS_DEF=$(FINAL_DEF) TARGETS_SKIP= SKEW_DEF=$(FINAL_DEF) \
-	      PLACED_NETLIST=$(FINAL_V) XPROP_NETLIST=$(FINAL_V) || { echo "$$target: FAIL"; status=1; }; \
+	      PLACED_NETLIST=$(FINAL_V) XPROP_NETLIST=$(FINAL_V) SCAN_CHAINS=$(PNR_DIR)/scan_chains_cts.txt \
+	      || { echo "$$target: FAIL"; status=1; }; \
 	  done; \
 	  $(MAKE) --no-print-directory check-floorplan || { echo "check-floorplan: FAIL"; status=1; }; \
 	  exit $$status

@@ -424,6 +424,17 @@ if {$port_faults > 0} {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------
+# The chains were stitched by placement, before any leaf existed, and
+# each step between two leaves asked for hold buffers (run r05: scan
+# links were the largest class). They are ordered again now that every
+# flop has its leaf net.
+set scan_chain_in  $results/scan_chains.txt
+set scan_chain_out $results/scan_chains_cts.txt
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------
 # The SDC is read again so that the port budgets count from the mean
@@ -440,6 +451,10 @@ unset_dont_use $slvt
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt
+
+# Setup repair rebuffers nets without a look at their slew, so the
+# limits are repaired once more behind it.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 set before {}
 foreach inst [$block getInsts] {

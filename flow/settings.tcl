@@ -94,6 +94,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 # The ECO keeps the tree and must hold 110 ps on every pin at SS. A BUFx2
 # at an SRAM clock pin drove 158 ps, so the trim starts at BUFx4.
 set sram_clock_trim  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Corner of the clock arrivals that scan_order.tcl counts its steps
+# between leaves by
+set scan_order_corner fast
 set port_skew_max    30
 set port_skew_aim    20
 set rehang_radius    40

@@ -38,7 +38,7 @@ model = ["tb/fakeram_256x128.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered again by clock-tree leaf after the tree is built"
 
 # ----------------------------------------------------------------------
 # Ports the specification gives no budget
