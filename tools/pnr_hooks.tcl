@@ -20,3 +20,9 @@ proc hook_clock_tree {sink_slew args} {
 proc hook_check_routing {report} {
   detailed_route -check_only -output_drc $report -verbose 0
 }
+
+# Hold repair for a patch on a routed database: only the ends under the
+# margin are padded, and no cell other than a new one moves
+proc hook_patch_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
+}
