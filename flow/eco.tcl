@@ -224,7 +224,7 @@ for {set round 1} {$round <= $eco_rounds_max} {incr round} {
   unset_dont_use $hold_cells
   foreach mode {func shift} {
     read_mode $mode
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+    hook_patch_hold $eco_hold_margin
   }
   set_dont_use $hold_cells
   set count [round_violators $eco_reports/round${round}_slew.rpt]
@@ -458,7 +458,7 @@ for {set round 1} {$round <= $eco_routed_rounds} {incr round} {
   unset_dont_use $hold_cells
   foreach mode {func shift} {
     read_mode $mode
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+    hook_patch_hold $eco_hold_margin
   }
   set_dont_use $hold_cells
   read_mode func
