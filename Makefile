@@ -54,7 +54,7 @@ gpl: $(PNR_DIR)/gpl.def
 place: $(PNR_DIR)/place.def
 cts: $(PNR_DIR)/cts.def
 route: $(PNR_DIR)/route.def
-final: $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v $(FINAL_DIR)/huchen_vrf.gds route-reports
+final: $(FINAL_DIR)/huchen_vrf.def $(FINAL_DIR)/huchen_vrf.v $(FINAL_DIR)/huchen_vrf.gds
 ci-flow: gpl
 
 $(PNR_DIR)/floorplan.hash: FORCE
@@ -189,7 +189,7 @@ FINAL_DEF   = $(FINAL_DIR)/huchen_vrf.def
 FINAL_V     = $(FINAL_DIR)/huchen_vrf.v
 
 .PHONY: signoff signoff-run project-signoff
-signoff: final
+signoff: final route-reports
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory project-signoff || status=1; \
