@@ -81,6 +81,14 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
+# Hold repair drives its loads with weak delay cells: in a trial of run
+# r07 an HB1xp67 drove an SRAM data pin (5 fF) at 175 ps at SS. The limits
+# are repaired behind it, and hold once more where that took slack away.
+repair_limits
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
 detailed_placement
 global_route -end_incremental
 check_placement

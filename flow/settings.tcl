@@ -97,6 +97,11 @@ set sram_clock_trim  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # Corner of the clock arrivals that scan_order.tcl counts its steps
 # between leaves by
 set scan_order_corner fast
+# Clock nets are held under the ECO revision's 110 ps less its 10%
+# margin on the placement estimate, by stronger drivers of the same kind.
+set clock_slew_aim   99
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set port_skew_max    30
 set port_skew_aim    20
 set rehang_radius    40
