@@ -11,12 +11,20 @@ source flow/settings.tcl
 # that the ECO adds, which are estimated until they are routed. The
 # router also moves wires of nets that the ECO leaves alone, and one of
 # them grew from 103 to 110 ps at sign-off, so the slew margin is 10%.
+# Once routed, nets are judged on the flow's own extraction. On the base
+# of run r07, of the 7,682 pins over 80 ps at SS outside the bus spans,
+# sign-off read at most 13.9% more slew than that extraction, so the
+# routed margin is 14%. The hold margin covers the flow's timer on
+# sign-off's parasitics, which gave the base sign-off's FF hold slack
+# within 0.1 ps, and the 0.5 ps by which the flow's extraction read FF
+# hold above sign-off's on the nets routed again.
 set eco_dir          $::env(ECO_DIR)
 set eco_reports      $eco_dir/reports
 set eco_sdc          [dict create func $::env(SDC) \
                         shift [file join [file dirname $::env(SDC)] huchen_vrf_eco_shift.sdc]]
 set eco_hold_margin  3
 set eco_slew_margin  10
+set eco_routed_margin 14
 set eco_moved_max    0.02
 set eco_rounds_max   4
 set eco_routed_rounds 2
@@ -193,14 +201,14 @@ set before [timing_figures start]
 # slew limit on long nets, and faster drivers take hold slack, so the
 # two repairs run in rounds until nothing is left or a round gains
 # nothing.
-proc repair_slew {} {
-  global held_ports eco_slew_margin cap_margin
+proc repair_slew {margin} {
+  global held_ports cap_margin
   foreach port $held_ports {
     if {[llength [get_ports -quiet $port]] > 0 && $port ni {clk pclk}} {
       unset_case_analysis [get_ports $port]
     }
   }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $margin -cap_margin $cap_margin
 }
 
 # Slew violators that a round can repair, and hold violators
@@ -220,7 +228,7 @@ global_route -start_incremental
 
 set last_count -1
 for {set round 1} {$round <= $eco_rounds_max} {incr round} {
-  repair_slew
+  repair_slew $eco_slew_margin
   unset_dont_use $hold_cells
   foreach mode {func shift} {
     read_mode $mode
@@ -393,13 +401,13 @@ set drc_count [fill_and_route]
 # The first repair judged the nets that it touched on estimates, and
 # their routed wires can come out slower. The flow's extraction also
 # puts a net with many vias well under sign-off's: a scan input net read
-# 109 ps here and 128 ps there. Pins over the limit less the margin on
-# the routed wires are therefore repaired again, and the nets of every
-# cell that this changes are routed again, for a bounded number of
-# rounds.
+# 109 ps here and 128 ps there. Pins over the limit less the routed
+# margin on the routed wires are therefore repaired again, and the nets
+# of every cell that this changes are routed again, for a bounded number
+# of rounds.
 proc routed_slew_pins {} {
-  global clock_nets eco_slew_margin
-  set limit [expr {[sta::max_slew_check_limit] * (1 - $eco_slew_margin / 100.0)}]
+  global clock_nets eco_routed_margin
+  set limit [expr {[sta::max_slew_check_limit] * (1 - $eco_routed_margin / 100.0)}]
   set pins {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
@@ -454,7 +462,7 @@ for {set round 1} {$round <= $eco_routed_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_slew
+  repair_slew $eco_routed_margin
   unset_dont_use $hold_cells
   foreach mode {func shift} {
     read_mode $mode
