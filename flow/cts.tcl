@@ -158,6 +158,44 @@ proc gate_of {net} {
   return {}
 }
 
+# Clock drivers
+# The ECO revision keeps the tree and must hold 110 ps on every clock pin
+# at SS. A clock net over the aim gets a stronger driver of its own kind:
+# in the first ECO trial on run r07 an ICGx1 drove the root buffer of its
+# subtree at 114 ps. This runs ahead of the SRAM clocks and port registers,
+# which are set against the arrivals that it leaves.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] > 0} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set upsized 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set family [expr {[string match ICG* $master] ? $clock_gate_sizes : $clock_buffer_sizes}]
+  set size [lsearch -exact $family $master]
+  while {$size >= 0 && $size < [llength $family] - 1 && [clock_net_slew $net] > $clock_slew_aim} {
+    incr size
+    $inst swapMaster [[ord::get_db] findMaster [lindex $family $size]]
+    estimate_parasitics -placement
+    puts "cts: [$inst getName] now [lindex $family $size], [format %.1f [clock_net_slew $net]] ps on [$net getName]"
+    incr upsized
+  }
+}
+puts "cts: $upsized clock drivers upsized to hold $clock_slew_aim ps"
+
 # Nets of the clk tree that a buffer drives, with the place of that
 # buffer's output, its gate and its arrival at each corner
 set tree_nets {}
@@ -422,45 +460,6 @@ puts [format "cts: %d port registers, %d clock pins moved, worst %.1f ps from th
 if {$port_faults > 0} {
   error "cts: $port_faults port register arrivals over $port_skew_max ps from the mean"
 }
-
-# ----------------------------------------------------------------------
-# Clock drivers
-# ----------------------------------------------------------------------
-# The ECO revision keeps the tree and must hold 110 ps on every clock pin
-# at SS. A clock net over the aim gets a stronger driver of its own kind:
-# in the first ECO trial on run r07 an ICGx1 drove the root buffer of its
-# subtree at 114 ps.
-proc clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin] > 0} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-estimate_parasitics -placement
-set upsized 0
-foreach net [$block getNets] {
-  set driver [driver_of $net]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set family [expr {[string match ICG* $master] ? $clock_gate_sizes : $clock_buffer_sizes}]
-  set size [lsearch -exact $family $master]
-  while {$size >= 0 && $size < [llength $family] - 1 && [clock_net_slew $net] > $clock_slew_aim} {
-    incr size
-    $inst swapMaster [[ord::get_db] findMaster [lindex $family $size]]
-    estimate_parasitics -placement
-    puts "cts: [$inst getName] now [lindex $family $size], [format %.1f [clock_net_slew $net]] ps on [$net getName]"
-    incr upsized
-  }
-}
-puts "cts: $upsized clock drivers upsized to hold $clock_slew_aim ps"
 
 # ----------------------------------------------------------------------
 # Scan chains by leaf
