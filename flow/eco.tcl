@@ -11,13 +11,13 @@ source flow/settings.tcl
 # that the ECO adds, which are estimated until they are routed. The
 # router also moves wires of nets that the ECO leaves alone, and one of
 # them grew from 103 to 110 ps at sign-off, so the slew margin is 10%.
-# Once routed, nets are judged on the flow's own extraction. On the base
-# of run r07, of the 7,682 pins over 80 ps at SS outside the bus spans,
-# sign-off read at most 13.9% more slew than that extraction, so the
-# routed margin is 14%. The hold margin covers the flow's timer on
-# sign-off's parasitics, which gave the base sign-off's FF hold slack
-# within 0.1 ps, and the 0.5 ps by which the flow's extraction read FF
-# hold above sign-off's on the nets routed again.
+# Once routed, nets are judged on the flow's own extraction. On the two
+# r07 trial layouts, of the 7,549 and 7,682 pins over 80 ps at SS outside
+# the bus spans, sign-off read at most 12.7% and 13.9% more slew than
+# that extraction, so the routed margin is 14%. The hold margin of 3 ps
+# covers the flow's timer on sign-off's parasitics, which gave the base
+# sign-off's FF hold slack within 0.1 ps, and the nets routed again: in
+# run r08 the flow read 3.3 ps at FF and sign-off 0.9 ps (bus_in[14]).
 set eco_dir          $::env(ECO_DIR)
 set eco_reports      $eco_dir/reports
 set eco_sdc          [dict create func $::env(SDC) \
