@@ -246,13 +246,19 @@ review. They are listed in the same way.
      - ``presetn`` to the APB outputs without a bound. The path through
        the synchronizer's clear arc and the ``pready`` gate cannot take
        a 1,250 ps bound under the 4,500 ps output budget of ``pclk``,
-       so it is left untimed.
+       so it is left untimed. The timer also followed no clear arc, so
+       the path did not exist for it at all.
      - low
-     - None yet. The path is a flop's clear arc and one gate, with no
-       logic that could lengthen it, but no timing check covers it.
-     - Bench run ``test=apb_reset`` checks the outputs 20 ps after the
-       reset falls.
-     - passes
+     - The constraints have the timer follow clear and preset arcs, and
+       bound every path from ``presetn`` to the ``apb_`` outputs to one
+       APB period (10,000 ps) with the 4,500 ps output budget counted,
+       which leaves 5,500 ps inside the block.
+     - The slack check of the sign-off command, which times 13 paths
+       from ``presetn`` to ``apb_prdata``, ``apb_pready`` and
+       ``apb_pslverr`` under the bound, and the route stage's report
+       ``route_func_presetn_apb.rpt``. Bench run ``test=apb_reset``.
+     - passes, r07 (worst 424 ps against 5,500 ps at SS,
+       ``apb_prdata[6]``)
 
 5 Second review of the plan
 ===========================
@@ -360,3 +366,92 @@ S4       Over 120 ``rst_n`` pulses of 1.25 to 20 ns across APB transfers,
 S5       STATUS read PENDING as 1 from the third edge after the APB reset
          until the held write was applied, which happened exactly once.
 =======  ==============================================================
+
+6 Closure of both revisions
+===========================
+
+Reading the signed-off layouts of runs r05 and r06 as a hand-off gave
+the cases below. They were fixed in the flow and the constraints, with
+the RTL unchanged at 516f37a, and both revisions were built and signed
+off again as runs r07 and r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Run
+   * - C1
+     - Hold buffers near their limit. Run r05 held 7,108 hold buffers,
+       7.24% of cell area against a limit of 8%, and no record said
+       what they served. Sorted by the worst hold path through each,
+       5,345 padded scan links (5.02%), 1,640 port paths (2.11%) and
+       123 other register paths. The chains had been stitched by
+       place before the tree existed, so 6,809 of 9,464 links joined
+       flops on different leaf nets, whose clock paths part near the
+       root and lose up to 20 ps to derates and skew at FF.
+     - medium
+     - After the tree is built, each clock's scan flops are taken in a
+       depth-first walk of its tree, and the walk is cut into the
+       chains. Chain lengths stay at 630 or 629 (``pclk``: 37). 842
+       links still join two leaves, most of them siblings. The link
+       wire grows from 13.6 mm to 26.9 mm.
+     - Route-stage report ``hold_classes.rpt``, the project's hold
+       check, the scan shift simulation of the routed netlist.
+     - passes, r07 (scan links 53, all hold buffers 3,904, 4.52%)
+   * - C2
+     - ``presetn`` to the APB outputs without a bound (finding L3).
+     - low
+     - See L3.
+     - The slack check of the sign-off command.
+     - passes, r07
+   * - C3
+     - Route-stage timing on estimates. The route stage extracted its
+       wires but never read them back, so its final report priced
+       global routes, and the flow's and the ECO's margins had no
+       measured basis. Run r06 had found one net at 108.6 ps by the
+       flow and 128.3 ps by sign-off.
+     - medium
+     - The route stage writes its extraction and reads it back for
+       each corner, and reports setup, hold and transition at SS and
+       FF for both modes. The ECO judges nets that it routes again on
+       that extraction with a 14% margin, the largest gap measured on
+       pins over 80 ps outside the bus spans.
+     - ``scripts/timing_correlation.py`` against the sign-off report.
+     - passes, r07 (FF hold 0.4 ps above sign-off, setup 8 to 15 ps
+       below, transition within 5 ps)
+   * - C4
+     - Both revisions to be signed off again on the changed layout,
+       with the changed locked limits (die area goal of 35,400 um2,
+       bounds up to 10 ns).
+     - high
+     - Base and ECO rebuilt by one ``make signoff`` from the frozen
+       RTL.
+     - The whole sign-off runs of both configurations and the
+       project's checks.
+     - r07 and r08
+   * - C5
+     - Gated clock over the ECO's transition. In the first ECO trial an
+       ICGx1 drove the root buffer of its gated subtree at 114 ps at
+       SS, over 110 ps, and the ECO keeps the tree.
+     - medium
+     - The tree stage gives any clock net over 99 ps on the placement
+       estimate a stronger driver of its own kind, ahead of the SRAM
+       clock trim (that ICG became an ICGx2, 61.5 ps).
+     - The electrical check of the ECO sign-off.
+     - passes, r08
+   * - C6
+     - Transition after repair. Setup repair left a BUFx3 on 95 um of
+       wire (167 ps at SS), and hold repair drove an SRAM data pin
+       with an HB1xp67 (175 ps at SS), both over 160 ps on the
+       extraction.
+     - medium
+     - The route stage repairs transition again behind setup repair
+       and behind hold repair, and hold once more after that.
+     - The route stage's report and the electrical check of the
+       sign-off command.
+     - passes, r07 (139 ps worst at SS by the route stage)

@@ -10,8 +10,9 @@ Huchen-VRF integration notes
 =======
 
 ``huchen_vrf`` is a flat ASAP7 hard block, one per core, with eight
-``fakeram_256x128`` macros inside. Its die is 202.99 x 170.10 um and its
-core 198.67 x 165.78 um (Huchen-VRF specification, section 10). Two revisions are delivered. The ECO revision has the same
+``fakeram_256x128`` macros inside. Its die is 202.93 x 169.83 um and its
+core 198.61 x 165.51 um (Huchen-VRF specification, section 10). Two
+revisions are delivered. The ECO revision has the same
 outline, pins, macros and clock tree as the base revision and differs only
 in added or resized buffers. The parent can place either one in the same
 site.
@@ -82,8 +83,10 @@ block's registers. The block's budgets hold only for a driver at least as
 strong as ``BUFx4_ASAP7_75t_L`` and a load of at most 10 fF on each pin.
 
 The insertion delay from the ``clk`` pin to the block's registers is
-373 ps on average at SS and 230 ps at FF in run r04, and will be in the
-Liberty views. The parent should deliver ``clk`` at the block's pin
+304 ps on average at SS, 226 ps at TT and 182 ps at FF in run r07, by
+sign-off's extraction, and is in the Liberty views. The registers on port
+paths lie within 13.7 ps of the mean at every corner (13.8 ps in the ECO
+revision, run r08). The parent should deliver ``clk`` at the block's pin
 that much earlier than at its own registers on the same paths. The refill
 bus and the load write port, which have the longest outside delays, count
 on this most.
@@ -105,6 +108,11 @@ section 6. The points below matter to the parent.
 * In ``test_mode`` each reset input drives its domain directly, without
   its synchronizer.
 * The refill bus has no reset (section 5).
+* ``presetn`` reaches ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``
+  without a register. The block takes at most 5,500 ps of that path, so
+  the parent has the 4,500 ps of the APB output budget after the pin,
+  and the outputs settle within one ``pclk`` period of ``presetn``
+  falling. The worst such path took 424 ps at SS in run r07.
 
 5 Refill bus
 ============
@@ -197,6 +205,5 @@ extraction otherwise, so the views are built after ``make signoff``.
 The timing views hold the clock tree without its 5% derate, and are
 exact only with propagated clocks at the parent. The pin order of
 section 2 and the drop split of section 7 hold until the parent asks for
-a change. The block's measured static drop is 1.30% of the supply in the
-base revision (run r05) and 1.26% in the ECO revision (run r06), within
-its 2% share.
+a change. The block's measured static drop is 1.15% of the supply in
+both revisions (runs r07 and r08), within its 2% share.

@@ -529,7 +529,9 @@ while the SRAM's hold stays at 50 ps. The offset is therefore checked at
 both corners, and hold buffers on SRAM inputs remain the fallback. Each
 SRAM clock buffer is sized from BUFx4 up, because a BUFx2 drove 158 ps at
 SS and the ECO revision, which keeps the tree, must hold 110 ps on every
-pin.
+pin. For the same reason every clock net over 99 ps at SS on the placement
+estimate gets a stronger driver of its own kind before the SRAM clocks
+are trimmed. In run r07 this took one clock gate from ICGx1 to ICGx2.
 
 Operand queue entries, the row, tag and data of the bank issue
 registers, write buffer entries and table entries are clock-gated through
@@ -547,11 +549,21 @@ serves only the APB domain in the south-west corner.
 The block has 16 scan chains. Chains 0 to 14 are on ``clk`` and chain 15
 on ``pclk``, and no chain crosses a domain. The flops are swapped for scan
 flops after the floorplan and stitched by location after global placement,
-which keeps the stitching wires short. The ``clk`` chains are balanced to
-within one flop. At the estimate of section 8.1 they hold about 560 flops
-each, which is 5.6 us per load at 100 MHz. The reset synchronizers and the
-bridge synchronizers are left out of the chains. Clock gates are held open
-in shift by their test enable. ``scan_en`` is distributed by a buffer
+so that placement sees the chains. Once the clock tree is built, the
+chains are made again in the order of a depth-first walk of each clock's
+tree, nearest subtree first. Flops on one leaf net then follow each
+other, and a step to the next leaf goes to a sibling whose clock path
+parts from this one as late as the tree allows. A scan link between two
+flops of one leaf has about 20 ps of hold slack at FF, because the common
+clock path takes the derates out, while a link between leaves that part
+near the root loses up to 20 ps to derates and skew. Stitched by location
+alone, 6,809 of the 9,464 links crossed leaves and took 5,345 hold
+buffers (run r05). In the tree's order 842 links cross leaves and 53
+buffers remain (run r07), for about 13 mm more link wire. The ``clk``
+chains hold 630 or 629 flops, which is 6.3 us per load at 100 MHz, and the
+``pclk`` chain holds 37. Each chain keeps its scan ports, and no chain
+ends on the first stage of a synchronizer. Clock gates are held open in
+shift by their test enable. ``scan_en`` is distributed by a buffer
 tree.
 
 8 Budgets
@@ -633,6 +645,14 @@ in the north band within about 50 um of the north edge. The output budget
 of ``ld_wr_ready`` is not set by the requirements and is held to the
 500 ps of the other core-side ports.
 
+The reset inputs have no budget. Paths from ``rst_n`` and ``presetn``
+into registers are bounded to one ``clk`` period (1,250 ps). ``presetn``
+also reaches ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` through
+the clear arc of the APB reset synchronizer and the gates behind it.
+These paths are bounded to one APB period (10,000 ps) with the 4,500 ps
+output budget counted, so 5,500 ps are left inside the block, and the
+timer is made to follow clear and preset arcs so that it sees them.
+
 8.3 Read crossbar path
 ----------------------
 
@@ -712,7 +732,46 @@ result stream on ``ex_wr`` and one load stream on ``ld_wr`` run
 together. It is held to its bound by the sign-off goal on
 ``bench_read_rate``.
 
-9.3 Estimates
+9.3 Closure margins
+-------------------
+
+The route stage extracts its routed wires and reads them back for each
+corner. Its report gives setup, hold and transition at SS and FF in both
+modes, and sorts every hold buffer by the worst hold path through it.
+The table below compares that report with the sign-off run on the same
+layout (run r07). A positive difference means that the flow reads more
+slack or more transition than sign-off.
+
+======  ======  ===========  ==========  ==============  ==========
+Mode    Corner  Figure       Flow (ps)   Sign-off (ps)   Difference
+======  ======  ===========  ==========  ==============  ==========
+func    SS      setup        212.5       220.6           -8.1
+func    FF      setup        364.8       376.0           -11.2
+func    SS      hold         25.8        24.8            +1.0
+func    FF      hold         8.0         7.6             +0.4
+func    SS      transition   138.8       134.4           +4.4
+func    FF      transition   98.3        103.2           -4.9
+shift   SS      setup        485.7       500.9           -15.2
+shift   FF      setup        700.1       708.5           -8.4
+shift   SS      hold         25.8        24.8            +1.0
+shift   FF      hold         8.0         7.6             +0.4
+======  ======  ===========  ==========  ==============  ==========
+
+Setup is read 8 to 15 ps low by the flow, so it needs no setup margin.
+FF hold is read 0.4 ps high, which the flow's 5 ps hold margin covers. The
+worst transitions fall on different pins. Pin by pin at SS, over the
+7,549 pins above 80 ps outside the bus spans, sign-off reads a median 3%
+less than the flow and at most 12.7% more. The bus spans read 16%
+more at the median and up to 38% more, because each span climbs to M5
+or M7 and back through via stacks, which the flow's extraction takes
+lighter. The flow repairs transition to 20% under the limit, which
+covers both. The ECO repairs first on sign-off's own parasitics with a
+10% margin. The nets that it routes again are then judged on the flow's
+extraction with a 14% margin, and its hold margin of 3 ps covers the
+flow's timer, which read the base sign-off's FF hold within 0.1 ps on
+sign-off's parasitics.
+
+9.4 Estimates
 -------------
 
 The ``fakeram_256x128`` macro has only a typical view. Every figure that
@@ -727,23 +786,26 @@ The RTL was frozen at commit d94ab62. A later change to it needs a
 reason from a report, a review or a failing test, and its commit names
 that reason. The second plan review (cases S1, S2, S4 and S5 of the
 Huchen-VRF plan review) changed it at commit 516f37a, which is the
-frozen RTL from then on. The outline did not move. The routed layout of
-run r04 gives the outline below.
+frozen RTL from then on. The outline follows the synthesized cell area,
+which the constraints move a little: with the timer following clear
+arcs (run r07) synthesis gave 24,811 cells, 60 more than before, and the
+outline moved from 202.99 x 170.10 um to 202.93 x 169.83 um. The routed
+layout of run r07 gives the outline below. The locked limits hold the
+die to at most 35,400 um2.
 
 ============================  ===========================================
 Figure                        Value
 ============================  ===========================================
-Die                           202.99 x 170.10 um (34,528 um2)
-Core                          198.67 x 165.78 um (32,935 um2), aspect 1.198
-Utilization at placement      51.3% (cells, taps and macros)
-Utilization routed            53.4%, with the clock tree and hold buffers
-Bank channels                 7.6 um
+Die                           202.93 x 169.83 um (34,464 um2)
+Core                          198.61 x 165.51 um (32,872 um2), aspect 1.200
+Utilization at placement      51.5% (cells, taps and macros)
+Utilization routed            53.1%, with the clock tree and hold buffers
+Bank channels                 8.6 um
 Bus channel                   16.0 um
-East strip                    14.1 um
 ============================  ===========================================
 
 The cells fall short of the 6,100 um2 floor of section 5.1, so the bank
-channels were narrowed from 10 um to 7.6 um and utilization holds at
-50% when the outline is set. The back-to-back pairs B1/B2 and B5/B6
+channels were narrowed from 10 um to 8.6 um (7.6 um in run r04) and
+utilization holds at 50% when the outline is set. The back-to-back pairs B1/B2 and B5/B6
 stand apart by the M4 spacing, which the first routed layout broke where
 their edges touched.

@@ -24,6 +24,8 @@ r03    107a6eb  GDS, sign-off        +247.1    0         +6.2      0         1,4
 r04    db77e95  GDS, sign-off        +242.3    0         +4.7      0         0      6,219       r04_signoff.rst
 r05    0db8eb3  GDS, sign-off        +267.6    0         +5.3      0         0      6,268       r05_signoff.rst
 r06    34fbbca  ECO, sign-off        +267.3    0         +2.1 (5)  0         0      6,306       r06_eco.rst
+r07    67d3702  GDS, sign-off        +220.6    0         +7.6      0         0      6,074       r07_signoff.rst
+r08    67d3702  ECO, sign-off        +220.2    0         +0.9 (5)  0         0      6,129       r08_eco.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

@@ -10,7 +10,7 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of run r05: the SRAM row across
+The picture shows the routed base revision of run r07: the SRAM row across
 the middle, the write side and control in the north band, the read side in
 the south band, and the refill bus over the channel between banks 3 and 4.
 `doc/layout_placed.png` shows the placed cells alone.
@@ -25,55 +25,62 @@ from a report, a review or a failing test.
 
 Closed:
 
-* The base revision. The whole sign-off run on its routed layout (run r05,
-  commit 0db8eb3) ends in SIGNOFF PASS in both modes at every corner, and
-  the project's own checks pass on the same layout.
-* The ECO revision. The scripted ECO (`flow/eco.tcl`) on the routed base
-  database closes 10 ps of hold uncertainty and 110 ps of transition. Its
-  whole sign-off run (run r06, commit 34fbbca) ends in SIGNOFF PASS in both modes at every corner, and the
-  project's ECO checks pass (constraint figures, cell moves, equivalence
-  with the base netlist, size targets and port skew).
-* Hand-off. `make handoff` and `make handoff-eco` built both revisions'
-  GDS, LEF, Liberty and parasitics per corner, netlists, constraints and
-  pin order from runs r05 and r06.
+* The base revision. One `make signoff` on commit 67d3702 built it from the
+  frozen RTL and made the whole sign-off run (run r07), which ends in
+  SIGNOFF PASS in both modes at every corner, and the project's own checks
+  pass on the same layout. The scan chains now follow the clock tree, which
+  took the hold buffers from 7.24% to 4.52% of cell area, `presetn` is
+  bounded to the APB outputs (review finding L3), and the route stage times
+  its own extraction (findings C1 to C6).
+* The ECO revision. The same call ran the scripted ECO (`flow/eco.tcl`) on
+  the routed base database, which closes 10 ps of hold uncertainty and
+  110 ps of transition, and its whole sign-off run (run r08) ends in
+  SIGNOFF PASS in both modes at every corner. The project's ECO
+  checks pass (constraint figures, cell moves, equivalence with the base
+  netlist, size targets and port skew).
 
 Open:
 
 * The requirements ask for about 48,000 placed cells. The full function
-  holds 29,461 at placement and 38,776 routed, and no logic is added to
+  holds 29,723 at placement and 35,449 routed, and no logic is added to
   reach a size. This and the locked cell limit, which states 96,000 as the
   planned size, stand in `signoff/pending`.
 * The SRAM model has a typical view only, so every figure that rests on it
   (its timing, power and the static drop) is an estimate.
 * Weaknesses are listed in `doc/design_review.rst`, section 4: a request
   lost in test mode after a very short core reset (L2, the one surviving
-  mutant), and no timing bound on `presetn` to the APB outputs (L3). The
-  deck checks 76 of the die's 378 windows, as the sign-off command draws
-  them.
+  mutant). The deck checks 72 of the die's 357 windows, as the sign-off
+  command draws them.
+* Hand-off. `make handoff` and `make handoff-eco` built both revisions'
+  views from runs r07 and r08. A check that loads them as a parent would is
+  not yet part of the project; its first trial found the timing views
+  optimistic by up to 15 ps of setup at some `ex_` ports.
 
 ## Targets and results
 
-Base figures come from run r05 on commit 0db8eb3 and ECO figures from run
-r06 on commit 34fbbca. Run records are in `runs/`, and `runs/signoff.csv`
-holds the figures of both runs.
+Base figures come from run r07 and ECO figures from run r08, both on
+commit 67d3702. Run records are in `runs/`, and `runs/signoff.csv` holds
+the figures of both runs.
 
-| Target | Requirement | Base (r05) | ECO (r06) | State |
+| Target | Requirement | Base (r07) | ECO (r08) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +267.6 ps | setup slack +267.3 ps | met |
-| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +5.3 ps | hold slack +2.1 ps | met |
-| Max transition on signal nets | 160 ps (ECO: 110 ps) | no violation | no violation | met |
-| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 520 cells added, 282 resized, 94 moved (0.24%); proved equivalent to the base netlist | met |
-| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 19.1 ps of the mean | port registers within 21.2 ps of the mean | met |
+| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +220.6 ps | setup slack +220.2 ps | met |
+| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +7.6 ps | hold slack +0.9 ps | met |
+| Max transition on signal nets | 160 ps (ECO: 110 ps) | 134.4 ps worst | 98.9 ps worst | met |
+| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 626 cells added, 820 resized, 377 moved (1.06%); proved equivalent to the base netlist | met |
+| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 13.7 ps of the mean | port registers within 13.8 ps of the mean | met |
+| APB reset to APB outputs | within one APB period | 424 ps of 5,500 ps inside the block | same | met |
 | Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | same RTL | met |
 | Read latency | at most 6 cycles | 5 cycles | same RTL | met |
 | Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | same RTL | met |
-| Utilization | 50% | 51.3% placed, 53.6% routed | 53.7% routed | met |
-| Aspect ratio | about 1.2 | 1.198 | same outline | met |
-| SLVT share | at most 28% of cells | 0.2% | 0.2% | met |
-| Hold buffers | under 8% of cell area | 7.24% | 7.38% | met |
-| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.30% (estimate) | 1.26% (estimate) | met |
+| Die area | at most 35,400 um2 | 34,464 um2 | same outline | met |
+| Utilization | 50% | 51.5% placed, 53.1% routed | 53.3% routed | met |
+| Aspect ratio | about 1.2 | 1.200 | same outline | met |
+| SLVT share | at most 28% of cells | 2.6% | 2.4% | met |
+| Hold buffers | under 8% of cell area | 4.52% | 4.57% | met |
+| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.15% (estimate) | 1.15% (estimate) | met |
 | Power | not specified | 68.8 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
-| Placed cells | about 48,000 | 38,776 routed, 29,461 placed | 39,296 routed | open, see `signoff/pending` |
+| Placed cells | about 48,000 | 35,449 routed, 29,723 placed | 36,075 routed | open, see `signoff/pending` |
 
 ## Building
 
@@ -84,6 +91,7 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make synth` | synthesized netlist, `build/huchen_vrf/synth/` |
 | `make place` | floorplan, scan insertion, global and detailed placement, `build/huchen_vrf/pnr/` |
 | `make final` | clock tree, routing, final DEF, netlist and GDS, `build/huchen_vrf/final/` |
+| `make route-reports` | timing of both modes on the route stage's own extraction, and the hold buffers by the path that they pad, `build/huchen_vrf/pnr/reports/` |
 | `make signoff` | the whole sign-off run on the final layout and the project's own checks, then the ECO and its sign-off and checks |
 | `make eco` | the ECO revision from the routed base and the base sign-off's parasitics, `build/huchen_vrf/eco/` |
 | `make eco-signoff` | the whole sign-off run on the ECO layout, then the project's ECO checks |
