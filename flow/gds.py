@@ -32,6 +32,12 @@ config = options.lefdef_config
 config.lef_files = lef_files
 config.macro_layouts = libraries
 config.read_lef_with_def = False
+
+# The placement blockage and the regions are no mask shapes, and the
+# kit's layer map has no layer for them, so the reader would put them on
+# free layer numbers (31 and 32) of the stream.
+config.produce_placement_blockages = False
+config.produce_regions = False
 options.lefdef_config = config
 
 layout = db.Layout()
