@@ -235,6 +235,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/huchen_vrf, .gds .lef .v .pins \
 
 .PHONY: handoff
 handoff: final $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory handoff-check
 
 $(HANDOFF_DIR)/views.hash: FORCE
 	$(call stamp,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS))
@@ -273,6 +274,129 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: $(HANDOFF_DIR)/sd
 
 $(HANDOFF_DIR)/sdc.tcl: $(HANDOFF_DIR)/sdc.hash
 	cp $(SDC_HELPER) $@
+
+# ----------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------
+# The views of one hand-off folder are loaded as a parent would load them
+# and held against the final layout: loading (the netlist with its
+# parasitics in every mode, and a parent that holds the block as a macro
+# of its Liberty and LEF views), the Liberty figures against the block's
+# own timing, the abstract's pins and the GDS. The views are read where
+# they lie and are no prerequisites, so that no layout stage is started
+# from here. The first constraint file is the mode of the timing views.
+# Every part runs, and the target fails if any part failed. The ECO
+# revision is checked by handoff-check-eco.
+HANDOFF_CHECK_SDC     ?= huchen_vrf_func.sdc huchen_vrf_shift.sdc
+HANDOFF_CHECK_DEF     ?= $(FINAL_DEF)
+HANDOFF_CHECK_WORK    ?= $(HANDOFF_WORK)/check
+HANDOFF_BLOCK_FIGURES ?= $(HANDOFF_CHECK_WORK)
+HANDOFF_CASES         ?= $(HANDOFF_CHECK_WORK)/selftest
+PYTHON_EXE            ?= python3
+HANDOFF_CHECK_PARTS    = views load timing pins gds
+HANDOFF_CHECK_LOGS     = $(HANDOFF_CHECK_WORK)/logs
+HANDOFF_CHECK_VIEWS    = $(addprefix $(HANDOFF_DIR)/huchen_vrf, .gds .lef .v .pins \
+                           $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+                         $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHECK_SDC) sdc.tcl) $(HANDOFF_CHECK_DEF)
+HANDOFF_CHECK_ENV      = PNR_DIR=$(HANDOFF_CHECK_WORK) HANDOFF_DIR=$(HANDOFF_DIR) \
+                         HANDOFF_CHECK_WORK=$(HANDOFF_CHECK_WORK) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+
+.PHONY: handoff-check handoff-check-eco handoff-check-selftest handoff-check-block \
+        $(addprefix handoff-check-,$(HANDOFF_CHECK_PARTS))
+
+handoff-check:
+	@status=0; \
+	  for part in $(HANDOFF_CHECK_PARTS); do \
+	    $(MAKE) --no-print-directory handoff-check-$$part || { echo "handoff-check-$$part: FAIL"; status=1; }; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "handoff-check $(HANDOFF_DIR): PASS"; \
+	  else echo "handoff-check $(HANDOFF_DIR): FAIL"; fi; \
+	  exit $$status
+
+handoff-check-eco:
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_CHECK_DEF=$(ECO_DEF) \
+	  HANDOFF_CHECK_SDC="$(notdir $(ECO_SDC)) $(filter-out $(notdir $(ECO_SDC)),$(notdir $(ECO_SDC_FILES)))"
+
+handoff-check-views:
+	@missing=0; \
+	  for view in $(HANDOFF_CHECK_VIEWS); do \
+	    test -s $$view || { echo "FAIL  views  no $$view"; missing=1; }; \
+	  done; \
+	  test $$missing -eq 0 && echo "PASS  views  $(words $(HANDOFF_CHECK_VIEWS)) files, the final DEF among them"
+
+# $(call handoff_session,SCRIPT,NAME,SETTINGS) runs a timer script with
+# its log in the check folder, shows its verdict and note lines, and
+# passes on exit 0 with a PASS line.
+define handoff_session
+mkdir -p $(HANDOFF_CHECK_LOGS); \
+$(HANDOFF_CHECK_ENV) $(3) $(HANDOFF_COMMAND) -log $(HANDOFF_CHECK_LOGS)/$(2).log $(1) \
+  > $(HANDOFF_CHECK_LOGS)/$(2).out 2>&1; result=$$?; \
+grep -hE '^(PASS|FAIL|NOTE) ' $(HANDOFF_CHECK_LOGS)/$(2).out; \
+if [ $$result -ne 0 ] || ! grep -q '^PASS ' $(HANDOFF_CHECK_LOGS)/$(2).out; then \
+  tail -n 3 $(HANDOFF_CHECK_LOGS)/$(2).out; echo "see $(HANDOFF_CHECK_LOGS)/$(2).log"; status=1; fi
+endef
+
+# The timing views hold the first mode alone, and the case values of the
+# shift mode cannot reach inside them (the timer warns of rst_n and
+# presetn), so the macro is loaded in the first mode and the netlist in
+# every mode.
+handoff-check-load:
+	@status=0; \
+	  for sdc in $(HANDOFF_CHECK_SDC); do \
+	    $(call handoff_session,flow/handoff_load.tcl,netlist_$$sdc,HANDOFF_LOAD=netlist HANDOFF_MODE=$$sdc); \
+	  done; \
+	  $(call handoff_session,flow/handoff_load.tcl,macro,HANDOFF_LOAD=macro HANDOFF_MODE=$(firstword $(HANDOFF_CHECK_SDC))); \
+	  exit $$status
+
+# The block's own figures at each corner, from the final layout
+handoff-check-block:
+	@status=0; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,flow/handoff_block.tcl,block_$$corner,HANDOFF_CORNER=$$corner \
+	      HANDOFF_CHECK_DEF=$(HANDOFF_CHECK_DEF) HANDOFF_CHECK_SDC="$(HANDOFF_CHECK_SDC)"); \
+	  done; \
+	  exit $$status
+
+handoff-check-timing: $(if $(filter $(HANDOFF_CHECK_WORK),$(HANDOFF_BLOCK_FIGURES)),handoff-check-block)
+	@status=0; \
+	  $(call handoff_session,flow/handoff_load.tcl,model,HANDOFF_LOAD=model HANDOFF_MODE=$(firstword $(HANDOFF_CHECK_SDC))); \
+	  python3 scripts/check_handoff_timing.py --model $(HANDOFF_CHECK_WORK)/model.txt \
+	    $(foreach corner,$(HANDOFF_CORNERS),--block $(HANDOFF_BLOCK_FIGURES)/block_$(corner).txt) \
+	    --corners "$(HANDOFF_CORNERS)" --table $(HANDOFF_CHECK_WORK)/timing_table.rst || status=1; \
+	  exit $$status
+
+handoff-check-pins:
+	python3 scripts/check_handoff_pins.py --lef $(HANDOFF_DIR)/huchen_vrf.lef --def $(HANDOFF_CHECK_DEF) \
+	  --pins $(HANDOFF_DIR)/huchen_vrf.pins
+
+handoff-check-gds:
+	$(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/huchen_vrf.gds --lef $(HANDOFF_DIR)/huchen_vrf.lef \
+	  --technology $(GDS_PLATFORM)/KLayout/asap7.lyt --properties $(GDS_PLATFORM)/KLayout/asap7.lyp
+
+# Each case of make_cases.py must fail its part with the line that its
+# case.txt names; the good views are judged by handoff-check itself. The
+# timing case is compared with the good views' block figures.
+HANDOFF_CASE_PARTS = unknown_cell:load renamed_pin:load changed_arc:timing moved_pin:pins swapped_pins:pins \
+                     signal_on_m8:gds
+
+handoff-check-selftest:
+	@status=0; \
+	  $(PYTHON_EXE) tests/cases/handoff/make_cases.py $(HANDOFF_DIR) $(HANDOFF_CASES) || exit 1; \
+	  for entry in $(HANDOFF_CASE_PARTS); do \
+	    case=$${entry%%:*}; part=$${entry#*:}; log=$(HANDOFF_CASES)/$$case.log; \
+	    expected=$$(head -n 1 $(HANDOFF_CASES)/$$case/case.txt); \
+	    if $(MAKE) --no-print-directory handoff-check-$$part HANDOFF_DIR=$(HANDOFF_CASES)/$$case \
+	        HANDOFF_CHECK_WORK=$(HANDOFF_CASES)/$$case/work HANDOFF_BLOCK_FIGURES=$(HANDOFF_BLOCK_FIGURES) \
+	        > $$log 2>&1; then \
+	      echo "handoff-check-selftest: $$case passed $$part"; status=1; \
+	    elif grep -qF "$$expected" $$log; then \
+	      echo "$$case: $$(grep -m 1 -F "$$expected" $$log | cut -c 1-150)"; \
+	    else \
+	      echo "handoff-check-selftest: $$case failed $$part without '$$expected' (see $$log)"; status=1; \
+	    fi; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "handoff-check-selftest: PASS"; else echo "handoff-check-selftest: FAIL"; fi; \
+	  exit $$status
 
 # ----------------------------------------------------------------------
 # ECO revision
@@ -427,6 +551,7 @@ $(ECO_FLAT_SDC)/%.sdc: constraints/eco/%.sdc
 
 handoff-eco: eco $(ECO_FLAT_FILES)
 	@$(ECO_AS_FINAL) handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) SDC=$(ECO_FLAT_SDC)/$(notdir $(ECO_SDC)) \
-	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  HANDOFF_CHECK_SDC="$(notdir $(ECO_SDC)) $(filter-out $(notdir $(ECO_SDC)),$(notdir $(ECO_SDC_FILES)))"
 
 endif
