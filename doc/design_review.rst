@@ -455,3 +455,15 @@ off again as runs r07 and r08.
      - The route stage's report and the electrical check of the
        sign-off command.
      - passes, r07 (139 ps worst at SS by the route stage)
+   * - C7
+     - Timing views optimistic at a few ports. Loaded as a parent loads
+       them, the Liberty views of both revisions ask 16.3 ps less setup
+       at ``ex_rd2_ready`` at SS than the block's own timing of the same
+       port, and up to 3.2 ps less at some ``seq_rd1_`` ports. The
+       paths seen so far pass the output-to-output arc of a full-adder
+       cell, which the views appear to leave out.
+     - medium
+     - None yet. The integration notes give the parent the setup to
+       add; the views' writer is part of the layout tool.
+     - ``make handoff-check``, timing part (1 ps tolerance).
+     - fails, r07 and r08 views

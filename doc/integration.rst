@@ -82,11 +82,26 @@ pin, both counted from the mean ``clk`` (or ``pclk``) arrival at the
 block's registers. The block's budgets hold only for a driver at least as
 strong as ``BUFx4_ASAP7_75t_L`` and a load of at most 10 fF on each pin.
 
-The insertion delay from the ``clk`` pin to the block's registers is
-304 ps on average at SS, 226 ps at TT and 182 ps at FF in run r07, by
-sign-off's extraction, and is in the Liberty views. The registers on port
-paths lie within 13.7 ps of the mean at every corner (13.8 ps in the ECO
-revision, run r08). The parent should deliver ``clk`` at the block's pin
+The clock figures of the base revision at each corner are given below,
+from the sign-off run r07 on its own extraction. The ECO revision keeps
+the tree, and its figures differ by under 0.5 ps (run r08).
+
+=========================================  ========  ========  ========
+Figure                                     SS        TT        FF
+=========================================  ========  ========  ========
+``clk`` mean insertion delay (ps)          304       226       182
+``pclk`` mean insertion delay (ps)         57        42        34
+Port registers, worst from the mean (ps)   12.4      13.1      13.7
+=========================================  ========  ========  ========
+
+The clock pins of the registers see at most 25 ps of slew at TT. Each
+SRAM clock is taken off the tree ahead of its bank's issue registers, by
+48 to 56 ps at SS and 25 to 38 ps at FF (route stage, run r07), so that
+the SRAM's 50 ps hold is met without padding. The parent sees none of
+this at the pins. Its tree must deliver ``clk`` to the block's pin the
+insertion delay of the table earlier than to its own registers on the
+same paths, at each corner, and likewise ``pclk``. The timing views hold
+these latencies. The parent should deliver ``clk`` at the block's pin
 that much earlier than at its own registers on the same paths. The refill
 bus and the load write port, which have the longest outside delays, count
 on this most.
@@ -195,8 +210,120 @@ No port path passes an SRAM. The Liberty views therefore do not rest on
 the SRAM's typical-only view. Figures inside the block that do rest on it
 are marked as estimates in the run records.
 
-9 Delivery notes
-================
+9 ECO revision
+==============
+
+The ECO revision is the base revision with added and resized buffers,
+made by a script on the routed base database. Its outline, pins, macros,
+registers, logic and clock tree are those of the base, which the sign-off
+command's frozen check confirms, and its netlist is proved equivalent to
+the base netlist. It closes a hold uncertainty of 10 ps in place of 5 ps
+and a maximum transition of 110 ps in place of 160 ps. The table gives
+its figures from run r08 beside the base's from run r07.
+
+====================================  ==============  ==============
+Figure                                Base (r07)      ECO (r08)
+====================================  ==============  ==============
+Hold uncertainty                      5 ps            10 ps
+Hold slack, FF                        +7.6 ps         +0.9 ps
+Max transition limit                  160 ps          110 ps
+Worst transition, SS                  134.4 ps        98.9 ps
+Setup slack, SS                       +220.6 ps       +220.2 ps
+Cells added / resized / moved         --              626 / 820 / 377
+Cells moved, share of placed cells    --              1.06%
+Hold-buffer area                      4.52%           4.57%
+Static drop                           1.15%           1.15%
+====================================  ==============  ==============
+
+Its views are built and checked the same way (section 8), under
+``build/handoff/eco/``. Its constraint files are
+``huchen_vrf_eco_func.sdc`` and ``huchen_vrf_eco_shift.sdc``, which read
+the base files and raise the two figures.
+
+10 Views as a parent loads them
+===============================
+
+``make handoff`` and ``make handoff-eco`` end in ``make handoff-check``,
+which loads each set once as a parent would and fails on a failed load or
+a mismatch. The netlist links with its SPEF at each corner in both modes,
+and a parent that holds the block as one cell of its Liberty and LEF views
+links and times without errors. The LEF pins equal the DEF pins to the
+nanometre and follow the pin order file, and the GDS has one top cell,
+only layers of the kit's map, supply on M8 and M9 alone and signals on
+M1 to M7 alone. Each part was seen to fail on a bad view of its own
+(``make handoff-check-selftest``).
+
+The Liberty views were held against the block's own timing of the same
+ports at each corner, with a tolerance of 1 ps. The differences beyond it
+are listed below for the base views; the ECO views differ from them by
+under 0.3 ps. A negative setup difference means that the view asks the
+parent for less setup than the block needs.
+
+==================  =======  ============  ============  ============
+Port                Figure   SS            TT            FF
+==================  =======  ============  ============  ============
+``ex_rd2_ready``    setup    -16.3 ps      -11.0 ps      -8.4 ps
+``seq_rd1_reg[4]``  setup    -2.5 ps       -3.2 ps       -2.3 ps
+``seq_rd1_win``     setup    -1.9 ps       -1.7 ps       -1.1 ps
+``seq_rd2_valid``   hold     +5.6 ps       +2.1 ps       +1.3 ps
+``apb_pslverr``     c2o max  +204.9 ps     +133.0 ps     +89.7 ps
+==================  =======  ============  ============  ============
+
+The setup differences seen so far lie on paths through the
+output-to-output arc (CON to SN) of the kit's full-adder cells, which the
+views appear to leave out. The parent must
+add 17 ps to the setup of ``ex_rd2_ready`` and 4 ps to the ``seq_rd1_*``
+setups until the views are mended. The ``apb_pslverr`` figure is
+pessimistic, and no path of the block explains it. All other figures of
+the 2,033 class ports agree within 1 ps. ``make handoff`` therefore fails
+on the timing part, and the item is open.
+
+At a parent, the constraint files' port budgets count from the block's
+clock pin, because the port-budget helper (``sdc.tcl``) finds no
+register inside a Liberty cell.
+With them the parent reads about -256 ps of hold at ``scan_in[1]`` at SS,
+which is the insertion delay of section 3 that its tree must supply.
+
+11 Known weaknesses
+===================
+
+The open items of both revisions are listed below with their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Effect
+     - State
+   * - Size
+     - The requirements ask for about 48,000 placed cells. The block
+       holds 29,723 placed and 35,449 routed, and no logic is added.
+     - open, in ``signoff/pending``
+   * - Timing views
+     - Setup of ``ex_rd2_ready`` up to 16 ps optimistic (section 10).
+     - open
+   * - SRAM model
+     - Typical view only, so the SRAM's timing, its power share and the
+       static drop are estimates.
+     - estimate
+   * - Rule deck
+     - Each sign-off run judges 72 of the die's 357 windows, as the
+       command draws them. With two further draws of each revision,
+       about 135 windows were judged, with no marker in a judged rule
+       (run r09).
+     - partial
+   * - Test-mode reset (L2)
+     - A very short ``rst_n`` pulse in test mode can leave
+       STATUS.PENDING set.
+     - reproduced, not in the bench
+   * - Port-path padding
+     - Input port paths end 31 to 59 ps over hold at FF, against the
+       5 ps aimed for (run r07).
+     - recorded
+
+12 Delivery notes
+=================
 
 ``make handoff`` and ``make handoff-eco`` build every view of section 8
 for the two revisions. Their parasitics come from each revision's
@@ -206,4 +333,5 @@ The timing views hold the clock tree without its 5% derate, and are
 exact only with propagated clocks at the parent. The pin order of
 section 2 and the drop split of section 7 hold until the parent asks for
 a change. The block's measured static drop is 1.15% of the supply in
-both revisions (runs r07 and r08), within its 2% share.
+both revisions (runs r07, r08 and r09), within its 2% share. Release 1.0
+(``doc/release.rst``) delivers both revisions from commit eb7e0ce.

@@ -26,6 +26,8 @@ r05    0db8eb3  GDS, sign-off        +267.6    0         +5.3      0         0  
 r06    34fbbca  ECO, sign-off        +267.3    0         +2.1 (5)  0         0      6,306       r06_eco.rst
 r07    67d3702  GDS, sign-off        +220.6    0         +7.6      0         0      6,074       r07_signoff.rst
 r08    67d3702  ECO, sign-off        +220.2    0         +0.9 (5)  0         0      6,129       r08_eco.rst
+r09    eb7e0ce  release, both        +220.6,   0         +7.6,     0         0      6,074,      r09_release.rst
+                revisions            +220.2              +0.9 (5)                   6,129
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

@@ -1,0 +1,138 @@
+.. ====================================================================
+.. release.rst   Release 1.0 of huchen_vrf
+.. ====================================================================
+
+=========================
+Huchen-VRF release 1.0
+=========================
+
+1 Contents
+==========
+
+Release 1.0 is the ``huchen_vrf`` hard block as chip integration
+receives it, in two revisions built from one commit. The base revision
+is signed off at the targets of the Huchen-VRF specification. The ECO
+revision is the same layout after a scripted ECO that closes a hold
+uncertainty of 10 ps and a maximum transition of 110 ps. Each revision
+comes with the views listed in the integration notes, section 8: GDS,
+LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF at each
+corner, the constraints of both modes with the port-budget helper, and
+the pin order.
+
+The RTL is frozen at commit 516f37a. Release 1.0 is commit
+eb7e0ce, and all its figures come from run r09, one ``make
+signoff`` on a clean clone of that commit under the sign-off command's
+release bars, followed by ``make handoff handoff-eco``. Run r09 is
+recorded in ``runs/r09_release.rst``.
+
+2 Verdicts
+==========
+
+The table gives the verdict of each revision in run r09.
+
+============  ======================  ==================================
+Revision      Configuration           Verdict of run r09
+============  ======================  ==================================
+Base          ``huchen_vrf``          SIGNOFF PASS
+ECO           ``huchen_vrf_eco``      SIGNOFF PASS
+============  ======================  ==================================
+
+Both runs passed the release bars with nothing open, and compared
+every recorded figure with runs r07 and r08 without a difference. The
+main figures are below.
+
+==============================  ==============  ==============
+Figure                          Base            ECO
+==============================  ==============  ==============
+Setup slack, SS                 +220.6 ps       +220.2 ps
+Hold slack, FF                  +7.6 ps (5 ps   +0.9 ps (10 ps
+                                uncertainty)    uncertainty)
+Worst transition, SS            134.4 ps        98.9 ps
+                                (limit 160)     (limit 110)
+Hold-buffer area                4.52%           4.57%
+Cells moved by the ECO          --              377 (1.06%)
+Static drop                     1.15%           1.15%
+Power on the workload           68.8 mW         68.8 mW
+Die area                        34,464 um2      34,464 um2
+==============================  ==============  ==============
+
+The call took 87 minutes 44 seconds. The two verdicts
+above do not cover the hand-off views, whose check fails on the timing
+part (section 4).
+
+3 Closed
+========
+
+Every check of the sign-off command passes on both revisions in both
+modes at every corner, with the project's own checks (utilization,
+aspect, SLVT share, hold-buffer area, placed cell count, port-register
+skew, four-state reset, scan shift through all 16 chains, the bench
+with the bridge probes, the floorplan and scan targets) and the ECO
+checks (constraint figures, cell moves, equivalence with the base
+netlist). The review findings R1 to R11, S1 to S5, L1, L3 and C1 to C6
+are closed (``doc/design_review.rst``).
+
+4 Open
+======
+
+The items below stay open in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Reason
+     - Where
+   * - ``planned_size``
+     - The requirements ask for about 48,000 placed cells. The full
+       function at queue depth 12 holds 29,723 at placement and 35,449
+       routed, and no logic is added to reach a size.
+     - ``signoff/pending``
+   * - ``cells_limit``
+     - The locked limit states 96,000 cells as the planned size, twice
+       the requirements' figure. The placed count is held to the
+       specification by the project's target check instead.
+     - ``signoff/pending``
+   * - Timing views
+     - The Liberty views ask up to 16 ps less setup at ``ex_rd2_ready``
+       than the block needs, and up to 3 ps less at some ``seq_rd1_``
+       ports. ``make handoff`` fails on that part of its check.
+     - integration notes, section 10
+   * - Test-mode reset (L2)
+     - In test mode a very short ``rst_n`` pulse can leave
+       STATUS.PENDING set; the one surviving mutant.
+     - ``doc/design_review.rst``
+   * - SRAM model
+     - The SRAM has a typical view only, so its timing, its power share
+       and the static drop are estimates.
+     - run records
+   * - Rule deck coverage
+     - Each run judges 72 of the die's 357 windows. With two further
+       draws of each revision, about 135 windows were judged, all
+       without a marker in a judged rule.
+     - ``runs/r09_release.rst``
+
+5 Rebuilding
+============
+
+Every view is rebuilt from a clean checkout of the release commit by
+the commands below, with ``build/`` empty. The layout steps run at a
+fixed thread count, so the same commit gives the same layout.
+
+=============================  ==========================================
+Command                        Result
+=============================  ==========================================
+``make signoff``               Synthesis, layout and the whole sign-off
+                               run of the base revision, the project's
+                               checks, then the ECO revision, its
+                               sign-off run and the ECO checks
+``make handoff``               The base views in ``build/handoff/base/``,
+                               then the check that loads them
+``make handoff-eco``           The ECO views in ``build/handoff/eco/``,
+                               then the same check
+``make ci``                    The landing check of the README
+=============================  ==========================================
+
+The sign-off command (``signoff``) and the tools listed in
+``tools/README.rst`` must be installed.

@@ -10,12 +10,17 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of run r07: the SRAM row across
+The picture shows the routed base revision of run r09: the SRAM row across
 the middle, the write side and control in the north band, the read side in
 the south band, and the refill bus over the channel between banks 3 and 4.
 `doc/layout_placed.png` shows the placed cells alone.
 
 ## Status
+
+This is release 1.0, commit eb7e0ce. Both revisions were built from a
+clean clone of that commit by one `make signoff` under the sign-off
+command's release bars (run r09), and `make handoff handoff-eco` built
+their views. The release note is `doc/release.rst`.
 
 The RTL is frozen at commit 516f37a, where the second plan review added
 read done pulses, one outstanding APB write, a two-flop view of the
@@ -25,44 +30,45 @@ from a report, a review or a failing test.
 
 Closed:
 
-* The base revision. One `make signoff` on commit 67d3702 built it from the
-  frozen RTL and made the whole sign-off run (run r07), which ends in
-  SIGNOFF PASS in both modes at every corner, and the project's own checks
-  pass on the same layout. The scan chains now follow the clock tree, which
-  took the hold buffers from 7.24% to 4.52% of cell area, `presetn` is
-  bounded to the APB outputs (review finding L3), and the route stage times
-  its own extraction (findings C1 to C6).
+* The base revision. Run r09 ends in SIGNOFF PASS under the release bars
+  in both modes at every corner, and the project's own checks pass on the
+  same layout. Every figure equals that of run r07 on commit 67d3702. The
+  scan chains follow the clock tree, which took the hold buffers from
+  7.24% to 4.52% of cell area, `presetn` is bounded to the APB outputs
+  (review finding L3), and the route stage times its own extraction
+  (findings C1 to C6).
 * The ECO revision. The same call ran the scripted ECO (`flow/eco.tcl`) on
   the routed base database, which closes 10 ps of hold uncertainty and
-  110 ps of transition, and its whole sign-off run (run r08) ends in
-  SIGNOFF PASS in both modes at every corner. The project's ECO
-  checks pass (constraint figures, cell moves, equivalence with the base
-  netlist, size targets and port skew).
+  110 ps of transition. Its run ends in SIGNOFF PASS under the release
+  bars in both modes at every corner, with the figures of run r08, and
+  the project's ECO checks pass (constraint figures, cell moves,
+  equivalence with the base netlist, size targets and port skew).
+* The rule deck found no marker in a judged rule in the run's draw and in
+  two further draws of each revision, about 135 of the die's 357 windows.
 
 Open:
 
+* Hand-off views. `make handoff` and `make handoff-eco` build every view
+  and load it as a parent would, but end with exit code 2: the Liberty
+  views ask up to 16.3 ps less setup at `ex_rd2_ready` than the block
+  needs (finding C7, `doc/integration.rst` section 10). Every other part
+  of the check passes.
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 35,449 routed, and no logic is added to
   reach a size. This and the locked cell limit, which states 96,000 as the
   planned size, stand in `signoff/pending`.
 * The SRAM model has a typical view only, so every figure that rests on it
   (its timing, power and the static drop) is an estimate.
-* Weaknesses are listed in `doc/design_review.rst`, section 4: a request
-  lost in test mode after a very short core reset (L2, the one surviving
-  mutant). The deck checks 72 of the die's 357 windows, as the sign-off
-  command draws them.
-* Hand-off. `make handoff` and `make handoff-eco` built both revisions'
-  views from runs r07 and r08. A check that loads them as a parent would is
-  not yet part of the project; its first trial found the timing views
-  optimistic by up to 15 ps of setup at some `ex_` ports.
+* A request can be lost in test mode after a very short core reset (L2,
+  the one surviving mutant, `doc/design_review.rst` section 4).
 
 ## Targets and results
 
-Base figures come from run r07 and ECO figures from run r08, both on
-commit 67d3702. Run records are in `runs/`, and `runs/signoff.csv` holds
-the figures of both runs.
+Base and ECO figures come from run r09 on commit eb7e0ce, the release
+run, and equal those of runs r07 and r08 on commit 67d3702, which
+`runs/signoff.csv` holds. Run records are in `runs/`.
 
-| Target | Requirement | Base (r07) | ECO (r08) | State |
+| Target | Requirement | Base (r09) | ECO (r09) | State |
 |---|---|---|---|---|
 | Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +220.6 ps | setup slack +220.2 ps | met |
 | Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +7.6 ps | hold slack +0.9 ps | met |
@@ -95,8 +101,9 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make signoff` | the whole sign-off run on the final layout and the project's own checks, then the ECO and its sign-off and checks |
 | `make eco` | the ECO revision from the routed base and the base sign-off's parasitics, `build/huchen_vrf/eco/` |
 | `make eco-signoff` | the whole sign-off run on the ECO layout, then the project's ECO checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/` |
-| `make handoff-eco` | the same views of the ECO revision, `build/handoff/eco/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/`, then `make handoff-check` on them |
+| `make handoff-eco` | the same views of the ECO revision, `build/handoff/eco/`, then the same check |
+| `make handoff-check` | the views loaded as a parent loads them and held against the layout; `make handoff-check-selftest` shows each part failing on a bad view |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
