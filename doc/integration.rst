@@ -299,7 +299,7 @@ The open items of both revisions are listed below with their state.
    * - Size
      - The requirements ask for about 48,000 placed cells. The block
        holds 29,723 placed and 35,449 routed, and no logic is added.
-     - open, in ``signoff/pending``
+     - open, in ``tb/pending``
    * - Timing views
      - Setup of ``ex_rd2_ready`` up to 16 ps optimistic (section 10).
      - open

@@ -615,10 +615,11 @@ them on the refill bus. The planned size is therefore corrected to
 29,000 placed cells. The requirements' figure of about 48,000 stays in
 the sign-off open items with this cause.
 
-The sign-off limits set the cell figure at 96,000, a ceiling at twice
-the requirements' size, because synthesis settings alone move the count
-by half. The placed count is compared with the planned size by the
-project's own report.
+The sign-off limits set the cell figure at 58,000, a ceiling at twice
+this corrected planned size, because synthesis settings alone move the
+count by half. (Until release 1.1 they set 96,000, twice the
+requirements' figure.) The placed count is compared with the planned
+size by the project's own report.
 
 8.2 Port timing
 ---------------

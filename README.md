@@ -55,8 +55,9 @@ Open:
   of the check passes.
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 35,449 routed, and no logic is added to
-  reach a size. This and the locked cell limit, which states 96,000 as the
-  planned size, stand in `signoff/pending`.
+  reach a size. This stands in `tb/pending`, the project's list of open
+  items. The locked cell limit now states the specification's corrected
+  planned size of 29,000 placed cells (58,000, twice that).
 * The SRAM model has a typical view only, so every figure that rests on it
   (its timing, power and the static drop) is an estimate.
 * A request can be lost in test mode after a very short core reset (L2,
@@ -86,7 +87,7 @@ run, and equal those of runs r07 and r08 on commit 67d3702, which
 | Hold buffers | under 8% of cell area | 4.52% | 4.57% | met |
 | Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.15% (estimate) | 1.15% (estimate) | met |
 | Power | not specified | 68.8 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
-| Placed cells | about 48,000 | 35,449 routed, 29,723 placed | 36,075 routed | open, see `signoff/pending` |
+| Placed cells | about 48,000 | 35,449 routed, 29,723 placed | 36,075 routed | open, see `tb/pending` |
 
 ## Building
 
