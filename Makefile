@@ -225,12 +225,14 @@ HANDOFF_COMMAND   = $(call pnr_command,$(HANDOFF_THREADS))
 HANDOFF_SETTINGS  = $(HANDOFF_COMMAND) $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
 HANDOFF_SPEF_DIR  = $(SIGNOFF_DIR)/parasitics
 SDC_HELPER        = /opt/signoff/sdc.tcl
-HANDOFF_INPUTS    = flow/settings.tcl $(PNR_HOOKS) flow/handoff.tcl $(CONSTRAINTS) $(SDC_HELPER) \
-                    $(wildcard $(HANDOFF_SPEF_DIR)/*.spef)
+HANDOFF_INPUTS    = flow/settings.tcl $(PNR_HOOKS) flow/handoff.tcl flow/handoff_ports.tcl $(CONSTRAINTS) \
+                    $(SDC_HELPER) $(wildcard $(HANDOFF_SPEF_DIR)/*.spef)
 HANDOFF_SDC       = $(notdir $(CONSTRAINTS))
+HANDOFF_RAW       = $(HANDOFF_WORK)/raw
+HANDOFF_FIRST     = $(HANDOFF_WORK)/first
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/huchen_vrf, .gds .lef .v .pins \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner).corrections)) \
                 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC) sdc.tcl)
 
 .PHONY: handoff
@@ -243,16 +245,72 @@ $(HANDOFF_DIR)/pins.hash: FORCE
 	$(call stamp,scripts/pin_order.py,$(shell python3 --version))
 $(HANDOFF_DIR)/sdc.hash: FORCE
 	$(call stamp,$(CONSTRAINTS) $(SDC_HELPER),)
+$(HANDOFF_DIR)/correct.hash: FORCE
+	$(call stamp,scripts/correct_views.py flow/handoff_load.tcl flow/handoff_ports.tcl flow/settings.tcl,$(HANDOFF_SETTINGS) $(shell python3 --version))
 
-# Timing views and parasitics
-$(HANDOFF_DIR)/huchen_vrf_%.lib $(HANDOFF_DIR)/huchen_vrf_%.spef: $(HANDOFF_DIR)/views.hash $(FINAL_DEF)
+# Timing views as written, the block's own port figures, and parasitics
+$(HANDOFF_RAW)/huchen_vrf_%.lib $(HANDOFF_DIR)/huchen_vrf_%.spef: $(HANDOFF_DIR)/views.hash $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff $*: $(HANDOFF_WORK)/logs/$*.log"
-	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PARASITICS=$(HANDOFF_SPEF_DIR) \
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RAW=$(HANDOFF_RAW) \
+	  HANDOFF_PARASITICS=$(HANDOFF_SPEF_DIR) \
 	  $(HANDOFF_COMMAND) -log $(HANDOFF_WORK)/logs/$*.log flow/handoff.tcl > /dev/null 2>&1 \
-	  || { tail -n 30 $(HANDOFF_WORK)/logs/$*.log; rm -f $(HANDOFF_DIR)/huchen_vrf_$*.lib; exit 1; }
+	  || { tail -n 30 $(HANDOFF_WORK)/logs/$*.log; rm -f $(HANDOFF_RAW)/huchen_vrf_$*.lib; exit 1; }
 
-$(HANDOFF_DIR)/huchen_vrf.lef: $(HANDOFF_DIR)/huchen_vrf_SS.lib ;
+$(HANDOFF_DIR)/huchen_vrf.lef: $(HANDOFF_RAW)/huchen_vrf_SS.lib ;
+.PRECIOUS: $(HANDOFF_RAW)/huchen_vrf_%.lib
+
+# Correction of the views as written (scripts/correct_views.py). The
+# layout tool's model writer leaves out the full adders' CON to SN arcs,
+# so the setup of inputs whose latest path runs through one comes out
+# optimistic, and it gives a few other figures beyond every path of the
+# block (integration notes, section 10). Each corner's view is read as a
+# parent reads it, one edge of each class port's signal at a time, and
+# compared with the block's own figures that the corner's session wrote;
+# the tables of the figures that are optimistic, or off by more than the
+# hand-off check's 1 ps, are shifted. The parent reads delay tables
+# through its derates, so the view of a first pass is read again and the
+# final pass takes each table's own ratio. The report beside the views
+# lists every shifted table, its size and the cause that the figures show.
+# $(call handoff_model_figures,LIBRARIES,FIGURES,CORNER,NAME) reads the
+# views of the folder LIBRARIES in a parent session.
+define handoff_model_figures
+PNR_DIR=$(HANDOFF_WORK)/$(4)_$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(HANDOFF_WORK)/$(4)_$(3) \
+  HANDOFF_CORNERS=$(3) HANDOFF_LOAD=model HANDOFF_MODE=$(firstword $(HANDOFF_CHECK_SDC)) \
+  HANDOFF_LIB_DIR=$(1) HANDOFF_FIGURES=$(2) HANDOFF_EDGES=1 \
+  $(HANDOFF_COMMAND) -log $(HANDOFF_WORK)/logs/$(4)_$(3).log flow/handoff_load.tcl > /dev/null 2>&1 \
+  || { tail -n 30 $(HANDOFF_WORK)/logs/$(4)_$(3).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/huchen_vrf_%.lib $(HANDOFF_DIR)/huchen_vrf_%.corrections: $(HANDOFF_RAW)/huchen_vrf_%.lib \
+    $(HANDOFF_DIR)/correct.hash $(addprefix $(HANDOFF_DIR)/,huchen_vrf.lef huchen_vrf.v $(HANDOFF_SDC) sdc.tcl)
+	@mkdir -p $(HANDOFF_FIRST) $(HANDOFF_WORK)/logs
+	@echo "handoff $* correction: $(HANDOFF_WORK)/logs/written_$*.log, first_$*.log"
+	@$(call handoff_model_figures,$(HANDOFF_RAW),$(HANDOFF_RAW)/view_$*.txt,$*,written)
+	@python3 scripts/correct_views.py --corner $* --raw $< --view $(HANDOFF_RAW)/view_$*.txt \
+	  --block $(HANDOFF_RAW)/block_$*.txt --block-no-con-sn $(HANDOFF_RAW)/block_no_con_sn_$*.txt \
+	  --out $(HANDOFF_FIRST)/huchen_vrf_$*.lib --report $(HANDOFF_FIRST)/huchen_vrf_$*.corrections
+	@$(call handoff_model_figures,$(HANDOFF_FIRST),$(HANDOFF_FIRST)/view_$*.txt,$*,first)
+	@python3 scripts/correct_views.py --corner $* --raw $< --view $(HANDOFF_RAW)/view_$*.txt \
+	  --block $(HANDOFF_RAW)/block_$*.txt --block-no-con-sn $(HANDOFF_RAW)/block_no_con_sn_$*.txt \
+	  --first $(HANDOFF_FIRST)/huchen_vrf_$*.lib --first-view $(HANDOFF_FIRST)/view_$*.txt \
+	  --out $(HANDOFF_DIR)/huchen_vrf_$*.lib --report $(HANDOFF_DIR)/huchen_vrf_$*.corrections \
+	  || { rm -f $(HANDOFF_DIR)/huchen_vrf_$*.lib; exit 1; }
+
+# The model writer's full adder arcs on a small netlist of its own
+# (tests/cases/adder_arc): the netlist's setup with and without the
+# adder's CON to SN arc, and its written model's, side by side.
+ADDER_CASE_OUT = $(BUILD)/cases/adder_arc
+.PHONY: adder-arc-case
+adder-arc-case:
+	@mkdir -p $(ADDER_CASE_OUT)
+	@for step in block parent; do \
+	  CASE_STEP=$$step CASE_OUT=$(ADDER_CASE_OUT) PNR_DIR=$(ADDER_CASE_OUT) \
+	    $(call pnr_command,1) -log $(ADDER_CASE_OUT)/$$step.log tests/cases/adder_arc/case.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(ADDER_CASE_OUT)/$$step.log; exit 1; }; \
+	done
+	@python3 tests/cases/adder_arc/compare.py $(ADDER_CASE_OUT) > $(ADDER_CASE_OUT)/compare.txt; \
+	  status=$$?; cat $(ADDER_CASE_OUT)/compare.txt; exit $$status
 
 # Layout, netlist and pin order
 $(HANDOFF_DIR)/huchen_vrf.gds: $(FINAL_DIR)/huchen_vrf.gds
@@ -376,7 +434,7 @@ handoff-check-gds:
 # Each case of make_cases.py must fail its part with the line that its
 # case.txt names; the good views are judged by handoff-check itself. The
 # timing case is compared with the good views' block figures.
-HANDOFF_CASE_PARTS = unknown_cell:load renamed_pin:load changed_arc:timing moved_pin:pins swapped_pins:pins \
+HANDOFF_CASE_PARTS = unknown_cell:load renamed_pin:load changed_arc:timing optimistic_arc:timing moved_pin:pins swapped_pins:pins \
                      signal_on_m8:gds
 
 handoff-check-selftest:

@@ -3,10 +3,12 @@
 # ======================================================================
 
 source flow/settings.tcl
+source flow/handoff_ports.tcl
 set corner $::env(HANDOFF_CORNER)
 set views  $::env(HANDOFF_DIR)
 set work   $::env(HANDOFF_WORK)/$corner
-file mkdir $views $work
+set raw    $::env(HANDOFF_RAW)
+file mkdir $views $work $raw
 
 load_libraries [list $corner $corner]
 read_def $::env(FINAL_DIR)/$design.def
@@ -54,10 +56,31 @@ read_spef $spef
 # ----------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------
+# The view is written into the folder of views as written. The hand-off
+# view is that view corrected at the ports where it misstates the block
+# (scripts/correct_views.py), from the block's own figures written
+# here: one for each class port, figure and edge of the port's signal,
+# then the same with the full adders' CON to SN arcs disabled, which
+# the model writer leaves out.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -digits 1
-write_timing_model -scene $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $raw/${design}_$corner.lib
+
+set ports [write_edge_figures $raw/block_$corner.txt $corner]
+puts "handoff: block figures of $ports class ports written"
+set adders 0
+foreach cell [get_lib_cells */FA*] {
+  if {[llength [get_lib_pins -quiet [get_full_name $cell]/CON]] && [llength [get_lib_pins -quiet [get_full_name $cell]/SN]]} {
+    set_disable_timing -from CON -to SN $cell
+    incr adders
+  }
+}
+if {$adders == 0} {
+  error "handoff: no full adder cell with CON and SN"
+}
+write_edge_figures $raw/block_no_con_sn_$corner.txt $corner
+puts "handoff: block figures without the CON to SN arcs of $adders full adder cells written"
 
 # ----------------------------------------------------------------------
 # Abstract

@@ -14,6 +14,12 @@ set views   $::env(HANDOFF_DIR)
 set mode    $::env(HANDOFF_MODE)
 set scenes  $::env(HANDOFF_CORNERS)
 set work    $::env(HANDOFF_CHECK_WORK)/${session}_[file rootname $mode]
+# The Liberty views may be read from another folder (the views as
+# written, before their correction), and the model session's figures
+# may go to another file, one line for each edge of a port's signal.
+set libraries [expr {[info exists ::env(HANDOFF_LIB_DIR)] ? $::env(HANDOFF_LIB_DIR) : $views}]
+set figures   [expr {[info exists ::env(HANDOFF_FIGURES)] ? $::env(HANDOFF_FIGURES) : "$::env(HANDOFF_CHECK_WORK)/model.txt"}]
+set edges     [expr {[info exists ::env(HANDOFF_EDGES)] && $::env(HANDOFF_EDGES)}]
 file mkdir $work
 
 set faults {}
@@ -60,7 +66,7 @@ view_step "block LEF" [list read_lef $views/$design.lef]
 # Liberty warnings are shown and pass, since the timing check holds every
 # arc of a class port against the block's own timing.
 foreach scene $scenes {
-  if {[catch {with_output_to_variable text {read_liberty -corner $scene $views/${design}_$scene.lib}} message]} {
+  if {[catch {with_output_to_variable text {read_liberty -corner $scene $libraries/${design}_$scene.lib}} message]} {
     fault "Liberty $scene: $message"
     continue
   }
@@ -236,7 +242,11 @@ if {[llength $faults] == 0} {
 }
 
 if {$session eq "model" && [llength $faults] == 0} {
-  set ports [write_port_figures $::env(HANDOFF_CHECK_WORK)/model.txt $scenes]
+  if {$edges} {
+    set ports [write_edge_figures $figures $scenes]
+  } else {
+    set ports [write_port_figures $figures $scenes]
+  }
   puts "handoff_load: figures of $ports class ports at [llength $scenes] corners written"
 }
 

@@ -34,8 +34,11 @@ proc copy_without_drivers {views work} {
 # A path that ends at an output port, or starts at an input port for an
 # output, is a feedthrough and is left out. A port with no path left
 # gives no figure.
-proc input_figure {scene port clock kind} {
-  set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $kind -scenes $scene \
+# An edge of "rise" or "fall" takes the paths on which the port's own
+# signal rises or falls, and "" takes both.
+proc input_figure {scene port clock kind {edge ""}} {
+  set from [expr {$edge eq "" ? "-from" : "-${edge}_from"}]
+  set ends [find_timing_paths $from $port -to [get_clocks $clock] -path_delay $kind -scenes $scene \
               -group_path_count 100000 -endpoint_path_count 1]
   set worst ""
   foreach end $ends {
@@ -58,13 +61,14 @@ proc input_figure {scene port clock kind} {
 # (the views hold rising_edge arcs alone), so the arrival is the figure.
 # Where feedthroughs fill the first search, it is repeated from the
 # clock pins of the clock's registers, the block's model among them.
-proc output_figure {scene port clock kind} {
+proc output_figure {scene port clock kind {edge ""}} {
   set limit 50
-  set ends [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $kind -scenes $scene \
+  set to [expr {$edge eq "" ? "-to" : "-${edge}_to"}]
+  set ends [find_timing_paths -from [get_clocks $clock] $to $port -path_delay $kind -scenes $scene \
               -group_path_count $limit -endpoint_path_count $limit -unique_paths_to_endpoint]
   set worst [launched_worst $ends $kind]
   if {$worst eq "" && [llength $ends] >= $limit} {
-    set ends [find_timing_paths -from [all_registers -clock $clock -clock_pins] -to $port -path_delay $kind \
+    set ends [find_timing_paths -from [all_registers -clock $clock -clock_pins] $to $port -path_delay $kind \
                 -scenes $scene -group_path_count $limit -endpoint_path_count $limit -unique_paths_to_endpoint]
     set worst [launched_worst $ends $kind]
     if {$worst eq ""} {
@@ -119,6 +123,55 @@ proc write_port_figures {path scenes} {
             puts $channel [format "%-3s %-4s %-20s %-8s %10s" $scene $class $name $figure none]
           } else {
             puts $channel [format "%-3s %-4s %-20s %-8s %10.2f %s" $scene $class $name $figure {*}$worst]
+          }
+        }
+        incr count
+      }
+      if {$count == 0} {
+        error "handoff_ports: no ${class}_ ports"
+      }
+      incr total $count
+    }
+  }
+  close $channel
+  set ::sta_crpr_enabled $crpr
+  return $total
+}
+
+# ----------------------------------------------------------------------
+# Figures of every class port, one for each edge of the port's signal
+# ----------------------------------------------------------------------
+# As write_port_figures, with the edge after the figure: "rise" or
+# "fall" of the data at an input port (the rise_constraint or
+# fall_constraint table of its check) and of the output port's signal
+# (the cell_rise or cell_fall table of its clock arc). The correction of
+# the timing views (scripts/correct_views.py) reads these lines.
+proc write_edge_figures {path scenes} {
+  global port_classes
+  set crpr $::sta_crpr_enabled
+  set ::sta_crpr_enabled 0
+  set channel [open $path w]
+  set total 0
+  foreach scene $scenes {
+    foreach {class clock} $port_classes {
+      set count 0
+      foreach port [get_ports ${class}_*] {
+        set name [get_full_name $port]
+        set input [expr {[get_property $port direction] eq "input"}]
+        foreach edge {rise fall} {
+          if {$input} {
+            set figures [list setup [input_figure $scene $port $clock max $edge] \
+                              hold [input_figure $scene $port $clock min $edge]]
+          } else {
+            set figures [list c2o_max [output_figure $scene $port $clock max $edge] \
+                              c2o_min [output_figure $scene $port $clock min $edge]]
+          }
+          foreach {figure worst} $figures {
+            if {$worst eq ""} {
+              puts $channel [format "%-3s %-4s %-20s %-8s %-4s %10s" $scene $class $name $figure $edge none]
+            } else {
+              puts $channel [format "%-3s %-4s %-20s %-8s %-4s %10.2f %s" $scene $class $name $figure $edge {*}$worst]
+            }
           }
         }
         incr count

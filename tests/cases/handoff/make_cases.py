@@ -12,6 +12,7 @@ DESIGN = "huchen_vrf"
 
 PIN = "seq_rd2_count[4]"
 SETUP_STEP_PS = 30.0
+OPTIMISTIC_STEP_PS = -3.0
 
 # Case, the start of the line by which the check must fail, the view that
 # is changed and the fault
@@ -20,6 +21,9 @@ CASES = {
     "renamed_pin": ("FAIL  macro  ", f"{DESIGN}.lef", "one signal pin of the abstract is renamed"),
     "changed_arc": (f"FAIL  timing  {PIN} setup at SS", f"{DESIGN}_SS.lib",
                     "the rise table of one setup arc of the SS Liberty view is 30 ps larger"),
+    "optimistic_arc": ("ps (optimistic)", f"{DESIGN}_SS.lib",
+                       "both tables of one setup arc of the SS Liberty view are 3 ps smaller, so that the view "
+                       "asks less setup than the block needs"),
     "moved_pin": (f"FAIL  lef-def  1 faults: {PIN} ", f"{DESIGN}.lef",
                   "one signal pin of the abstract is moved by 48 nm along its edge"),
     "swapped_pins": ("FAIL  pin-order  ", f"{DESIGN}.pins", "two neighbours on the west edge are swapped"),
@@ -85,6 +89,25 @@ def changed_arc(views, text):
     return f"/* {note(views, 'changed_arc')} */\n" + text[:start] + values + text[end:]
 
 
+def optimistic_arc(views, text):
+    pin = re.search(rf'^    pin\("{re.escape(PIN)}"\) \{{\n(.*?)^    \}}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit(f"make_cases: no pin {PIN} in the Liberty view")
+    setup = re.search(r"timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\((.*?)\);\s*\}\s*"
+                      r"fall_constraint\(\w+\) \{\s*values\((.*?)\);", pin.group(1), re.S)
+    if not setup:
+        sys.exit(f"make_cases: no setup arc with rise and fall tables of {PIN} in the Liberty view")
+
+    def step(number):
+        return f"{float(number.group(0)) + OPTIMISTIC_STEP_PS:g}"
+
+    body = pin.group(1)
+    body = (body[:setup.start(1)] + re.sub(r"-?\d+(\.\d+)?", step, setup.group(1))
+            + body[setup.end(1):setup.start(2)] + re.sub(r"-?\d+(\.\d+)?", step, setup.group(2))
+            + body[setup.end(2):])
+    return f"/* {note(views, 'optimistic_arc')} */\n" + text[:pin.start(1)] + body + text[pin.end(1):]
+
+
 def swapped_pins(views, text):
     lines = text.splitlines(keepends=True)
     west = [index for index, line in enumerate(lines) if not line.startswith("#") and line.split()[1:2] == ["west"]]
@@ -131,6 +154,7 @@ def main():
     if not (views / f"{DESIGN}.lef").is_file():
         sys.exit(f"make_cases: no hand-off views in {views}")
     editors = {"unknown_cell": unknown_cell, "renamed_pin": renamed_pin, "changed_arc": changed_arc,
+               "optimistic_arc": optimistic_arc,
                "moved_pin": moved_pin, "swapped_pins": swapped_pins}
 
     for case, (expected, view, fault) in CASES.items():
