@@ -39,9 +39,10 @@
 # parent applies its cell derates to delay tables, so a shift of t moves
 # the parent's clock-to-output by about 1.05 t (late) or 0.95 t (early).
 # The script therefore runs twice: a first pass shifts by the difference
-# itself, the view of that pass is read again, and the final pass takes
-# each table's own ratio of figure change to shift. Every shift is
-# rounded to 0.01 ps away from the optimistic side.
+# itself, the view of that pass is read again, and the final pass adds
+# what each figure still lacks, divided by its table's own ratio of
+# figure change to shift. Every shift is rounded to 0.01 ps away from
+# the optimistic side.
 #
 # The report beside the views lists each corrected table with its shift
 # and the cause that the figures show. A port with a figure on one side
@@ -291,7 +292,13 @@ def main():
         for key, view_value, block_value, unbroken_value, difference in corrections:
             _, port_class, port, figure, edge = key
             ratio = ratios.get(key, 1.0)
-            shift = rounded((block_value - view_value) / ratio, figure)
+            if final:
+                # The first shift and what its figure still lacks; for a
+                # short shift the ratio is too coarse to measure, and the
+                # remainder is a few hundredths at most.
+                shift = first_shifts[key] + rounded((block_value - first_view[key]) / ratio, figure)
+            else:
+                shift = rounded(block_value - view_value, figure)
             timing_type, early, table_name = table_of(figure, edge)
             tables = written.shift(port, CLASS_CLOCKS[port_class], timing_type, early, table_name, shift)
             rows.append((port, figure, edge, f"{timing_type}{'' if early is None else (' early' if early else ' late')}",
