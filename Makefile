@@ -457,6 +457,55 @@ handoff-check-selftest:
 	  exit $$status
 
 # ----------------------------------------------------------------------
+# Rule deck windows
+# ----------------------------------------------------------------------
+# The sign-off run judges the rule deck on a draw of 72 of the die's 357
+# windows, and each further draw (make deck-draw SEED=N, or
+# deck-draw-eco) another. scripts/deck_windows.py reads the window cuts
+# that each draw leaves in its drc folder, places each on the die's
+# window grid and merges the draws: windows judged, never judged (with
+# their place) and markers in judged rules. It judges nothing itself.
+DECK_DRAWS       ?= $(SIGNOFF_DIR) $(sort $(wildcard $(BUILD)/drc_seed*))
+DECK_DRAWS_ECO   ?= $(BUILD)/eco/signoff $(sort $(wildcard $(BUILD)/eco/drc_seed*))
+DECK_WORK         = $(BUILD)/deck_windows
+DECK_JOBS        ?= 8
+
+.PHONY: deck-draw deck-draw-eco deck-windows deck-windows-selftest
+deck-draw:
+	@test -n "$(SEED)" || { echo "deck-draw: give SEED=N"; exit 1; }
+	signoff run signoff/huchen_vrf.toml --only drc --seed $(SEED) -j $(DECK_JOBS) --out $(BUILD)/drc_seed$(SEED)
+
+deck-draw-eco:
+	@test -n "$(SEED)" || { echo "deck-draw-eco: give SEED=N"; exit 1; }
+	signoff run signoff/huchen_vrf_eco.toml --only drc --seed $(SEED) -j $(DECK_JOBS) -D build=$(BUILD) \
+	  --out $(BUILD)/eco/drc_seed$(SEED)
+
+deck-windows:
+	@mkdir -p $(DECK_WORK)
+	$(PYTHON_EXE) scripts/deck_windows.py --revision base --list $(DECK_WORK)/base.txt $(DECK_DRAWS) \
+	  > $(DECK_WORK)/base.rpt; status=$$?; cat $(DECK_WORK)/base.rpt; exit $$status
+	$(PYTHON_EXE) scripts/deck_windows.py --revision eco --list $(DECK_WORK)/eco.txt $(DECK_DRAWS_ECO) \
+	  > $(DECK_WORK)/eco.rpt; status=$$?; cat $(DECK_WORK)/eco.rpt; exit $$status
+
+# Each bad draw folder of tests/cases/deck_windows must stop the merge
+# with exit code 1 and the text that its case.txt gives.
+deck-windows-selftest:
+	@mkdir -p $(DECK_WORK)/selftest
+	@$(PYTHON_EXE) tests/cases/deck_windows/make_cases.py $(firstword $(DECK_DRAWS)) $(DECK_WORK)/selftest || exit 1; \
+	  status=0; \
+	  for case in $(DECK_WORK)/selftest/*/; do \
+	    expected=$$(head -n 1 $$case/case.txt); \
+	    $(PYTHON_EXE) scripts/deck_windows.py --revision case $$case > $$case/merge.log 2>&1; result=$$?; \
+	    if [ $$result -eq 1 ] && grep -q "deck_windows: FAIL.*$$expected" $$case/merge.log; then \
+	      echo "$$(basename $$case): $$(grep -m 1 'deck_windows: FAIL' $$case/merge.log | cut -c 1-150)"; \
+	    else \
+	      echo "deck-windows-selftest: $$(basename $$case) ended with $$result without '$$expected'"; status=1; \
+	    fi; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "deck-windows-selftest: PASS"; else echo "deck-windows-selftest: FAIL"; fi; \
+	  exit $$status
+
+# ----------------------------------------------------------------------
 # ECO revision
 # ----------------------------------------------------------------------
 # A scripted ECO on the routed base database closes hold and slew again
