@@ -312,6 +312,23 @@ adder-arc-case:
 	@python3 tests/cases/adder_arc/compare.py $(ADDER_CASE_OUT) > $(ADDER_CASE_OUT)/compare.txt; \
 	  status=$$?; cat $(ADDER_CASE_OUT)/compare.txt; exit $$status
 
+# The view's clock arcs (as written and as corrected) and the block's
+# worst paths, cell by cell, at the ports of finding C7, at one corner
+HANDOFF_PATHS_CORNER ?= SS
+C7_PORTS = ex_rd2_ready seq_rd1_reg[4] seq_rd2_valid apb_pslverr
+.PHONY: handoff-paths
+handoff-paths:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@$(HANDOFF_CHECK_ENV) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$(HANDOFF_PATHS_CORNER) \
+	  HANDOFF_CHECK_DEF=$(HANDOFF_CHECK_DEF) HANDOFF_CHECK_SDC="$(HANDOFF_CHECK_SDC)" \
+	  $(HANDOFF_COMMAND) -log $(HANDOFF_WORK)/logs/paths_$(HANDOFF_PATHS_CORNER).log flow/handoff_paths.tcl \
+	  > /dev/null 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/paths_$(HANDOFF_PATHS_CORNER).log; exit 1; }
+	@for view in $(HANDOFF_RAW) $(HANDOFF_DIR); do \
+	  echo "== $$view/huchen_vrf_$(HANDOFF_PATHS_CORNER).lib"; \
+	  python3 scripts/view_arcs.py $$view/huchen_vrf_$(HANDOFF_PATHS_CORNER).lib $(C7_PORTS) || exit 1; \
+	done | tee $(HANDOFF_WORK)/arcs_$(HANDOFF_PATHS_CORNER).txt
+	@echo "paths: $(HANDOFF_WORK)/paths_$(HANDOFF_PATHS_CORNER).rpt"
+
 # Layout, netlist and pin order
 $(HANDOFF_DIR)/huchen_vrf.gds: $(FINAL_DIR)/huchen_vrf.gds
 	@mkdir -p $(@D)
