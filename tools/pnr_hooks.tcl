@@ -26,3 +26,11 @@ proc hook_check_routing {report} {
 proc hook_patch_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
 }
+
+# Hold repair that pads only the ends under the margin. Without
+# -hold_missed_only the layout tool also pads ends that already meet the
+# margin, to keep slack in hand for coupling and variation, which no
+# limit of this block asks for.
+proc hook_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
