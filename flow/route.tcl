@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 set slvt [get_lib_cells */$slvt_cells]
 set_dont_use $slvt
 set hold_cells [get_lib_cells */$hold_cell_pattern]
+source flow/port_hold.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -77,17 +78,28 @@ set_dont_use $slvt
 # extraction. The limits are repaired once more behind it.
 repair_limits
 
+# Hold repair pads only the ends under the margin (hook_repair_hold).
+# The layout tool's repair otherwise also pads ends that already meet it,
+# to keep slack in hand: in run r07 this call laid 1,793 buffers for 57
+# ends under the margin, and took 827 class input ports that met it from
+# 5 to 21 ps up to about 34 ps (runs/r11_signoff.rst). What each repair
+# saw at the class input ports, and what came of it, is written beside
+# the reports (flow/port_hold.tcl).
+port_hold_report $reports/route_port_hold_pre1.txt pre1 fast
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+hook_repair_hold $hold_margin
 set_dont_use $hold_cells
+port_hold_report $reports/route_port_hold_post1.txt post1 fast
 
 # Hold repair drives its loads with weak delay cells: in a trial of run
 # r07 an HB1xp67 drove an SRAM data pin (5 fF) at 175 ps at SS. The limits
 # are repaired behind it, and hold once more where that took slack away.
 repair_limits
+port_hold_report $reports/route_port_hold_pre2.txt pre2 fast
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+hook_repair_hold $hold_margin
 set_dont_use $hold_cells
+port_hold_report $reports/route_port_hold_post2.txt post2 fast
 
 detailed_placement
 global_route -end_incremental
@@ -239,6 +251,17 @@ write_spef $results/route.spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $results/route.spef
 }
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the constraints choose when they are read. The
+# sign-off run reads them with its extraction loaded, so they are read
+# again here: with the choice made on the global-route estimates, the
+# class input ports read a median 5.8 ps more hold slack than sign-off
+# found on the same layout (run r09).
+read_sdc $::env(SDC)
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $results/route.spef
+}
+port_hold_report $reports/route_port_hold_routed.txt routed fast
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

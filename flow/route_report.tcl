@@ -20,6 +20,13 @@ if {![file exists $sdc]} {
 load_libraries $corners
 read_db $results/route.odb
 set ::clock_tree_built 1
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $results/route.spef
+}
+# The constraints are read with the extraction loaded, as the sign-off
+# run reads them, so that the port budgets count from the same register
+# (route.tcl). The parasitics are read once more, since the output loads
+# of the constraints take effect only then.
 read_sdc $sdc
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $results/route.spef
