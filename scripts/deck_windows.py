@@ -22,13 +22,16 @@
 #     2 um: cell shapes, vias, short wires, on every layer): each is
 #     counted in the grid cell that holds its centre, and the grid cell
 #     with the most is the window's place, if it holds at least half of
-#     them.
+#     them. The windows of one draw are distinct, so where two windows
+#     of a draw would share a cell (a cut mostly over a memory bank, whose
+#     few shapes lie partly in a neighbour's cell), the window with the
+#     smaller share takes its next cell, if that holds a quarter of its
+#     shapes; the report counts those second choices.
 #   * A draw with fewer cuts or marker databases than its note says, a
-#     cut that cannot be read, a die that differs between cuts, or two
-#     windows of one draw on one grid cell stop the script with exit
-#     code 1. A window without small shapes, or with no grid cell that
-#     holds half of them, is counted as unplaced, and the union is then
-#     given as a range.
+#     cut that cannot be read, or a die that differs between cuts stop
+#     the script with exit code 1. A window without small shapes, or
+#     with no free grid cell that holds enough of them, is counted as
+#     unplaced, and the union is then given as a range.
 #
 # Usage: deck_windows.py --revision NAME DRAW_FOLDER... [--list FILE]
 # where each DRAW_FOLDER is a sign-off run's output folder (it holds
@@ -44,6 +47,7 @@ from pathlib import Path
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 SMALL_UM = 2.0           # largest side of a shape that places its window
 SHARE_MIN = 0.5          # least share of a window's small shapes in its grid cell
+SHARE_SECOND_MIN = 0.25  # the same, where a window of the draw took its first choice
 
 
 class Fault(Exception):
@@ -124,17 +128,39 @@ def read_draw(folder):
             "seconds": drc.get("seconds"), "die": die, "windows": windows}
 
 
-def place(centres, columns, rows, pitch_x, pitch_y, die):
-    """Grid cell holding the most small shapes, its share, and the count."""
-    if not centres:
-        return None, 0.0, 0
+def counts_of(centres, columns, rows, pitch_x, pitch_y, die):
+    """Small shapes of a window cut by the grid cell that holds their centre."""
     counts = {}
     for x, y in centres:
         column = min(columns - 1, max(0, math.floor((x - die[0]) / pitch_x)))
         row = min(rows - 1, max(0, math.floor((y - die[1]) / pitch_y)))
         counts[(column, row)] = counts.get((column, row), 0) + 1
-    cell, count = max(counts.items(), key=lambda item: item[1])
-    return cell, count / len(centres), len(centres)
+    return counts
+
+
+def place_draw(windows, columns, rows, pitch_x, pitch_y, die):
+    """Grid cell of each window of one draw: the windows of a draw are
+    distinct, so they are placed in the order of their first choice's
+    share, each on the cell with most of its small shapes that no window
+    has yet taken. Returns {name: (cell, share, count, first choice)};
+    cell is None where no free cell holds the least share."""
+    ranked = []
+    for name, centres in windows.items():
+        counts = counts_of(centres, columns, rows, pitch_x, pitch_y, die)
+        total = len(centres)
+        choices = sorted(counts.items(), key=lambda item: (-item[1], item[0]))
+        ranked.append((-(choices[0][1] / total) if choices else 0.0, name, choices, total))
+    taken, placed = set(), {}
+    for _, name, choices, total in sorted(ranked):
+        free = [(cell, count) for cell, count in choices if cell not in taken]
+        least = SHARE_MIN if free and choices and free[0][0] == choices[0][0] else SHARE_SECOND_MIN
+        if not free or free[0][1] / total < least:
+            placed[name] = (None, free[0][1] / total if free else 0.0, total, False)
+            continue
+        cell, count = free[0]
+        taken.add(cell)
+        placed[name] = (cell, count / total, total, cell == choices[0][0])
+    return placed
 
 
 def main():
@@ -155,28 +181,31 @@ def main():
         columns, rows = grid_of(total, width, height)
         pitch_x, pitch_y = width / columns, height / rows
 
-        union, unplaced, lines, shares = set(), 0, [], []
+        union, unplaced, second, lines, shares = set(), 0, 0, [], []
         for draw in draws:
-            cells = {}
-            draw_unplaced = 0
-            for name, centres in draw["windows"].items():
-                cell, share, count = place(centres, columns, rows, pitch_x, pitch_y, die)
-                if cell is None or share < SHARE_MIN:
+            placed = place_draw(draw["windows"], columns, rows, pitch_x, pitch_y, die)
+            cells = set()
+            draw_unplaced = draw_second = 0
+            for name in sorted(placed, key=lambda name: int(re.sub(r"\D", "", name) or -1)):
+                cell, share, count, first = placed[name]
+                if cell is None:
                     draw_unplaced += 1
-                    lines.append(f"{draw['folder']} {name} unplaced: {count} small shapes"
-                                 + ("" if cell is None else f", at most {100 * share:.0f}% in {cell[0]},{cell[1]}"))
+                    lines.append(f"{draw['folder']} {name} unplaced: {count} small shapes, "
+                                 f"at most {100 * share:.0f}% in a free grid cell")
                     continue
-                if cell in cells:
-                    raise Fault(f"{draw['folder']}: {cells[cell]} and {name} both lie on grid cell {cell}")
-                cells[cell] = name
+                cells.add(cell)
                 shares.append(share)
-                lines.append(f"{draw['folder']} {name} {cell[0]},{cell[1]} {100 * share:.0f}% of {count} small shapes")
-            union |= set(cells)
+                draw_second += 0 if first else 1
+                lines.append(f"{draw['folder']} {name} {cell[0]},{cell[1]} {100 * share:.0f}% of {count} small shapes"
+                             + ("" if first else ", its first choice taken by another window of the draw"))
+            union |= cells
             unplaced += draw_unplaced
+            second += draw_second
             seconds = draw["seconds"]
-            print(f"draw {draw['folder']}: {draw['judged']} windows, {len(cells)} placed, {draw_unplaced} unplaced, "
+            print(f"draw {draw['folder']}: {draw['judged']} windows, {len(cells)} placed"
+                  f"{f' ({draw_second} on a second choice)' if draw_second else ''}, {draw_unplaced} unplaced, "
                   f"{draw['violations']} markers in judged rules, deck "
-                  f"{'?' if seconds is None else f'{seconds:.0f}'} s")
+                  f"{'?' if seconds is None else f'{seconds:.0f}'} s", flush=True)
     except Fault as error:
         print(f"deck_windows: FAIL, {error}")
         return 1
@@ -187,7 +216,8 @@ def main():
     share = len(union) / total
     print(f"deck_windows {arguments.revision}: grid {columns} x {rows} of {pitch_x:.3f} x {pitch_y:.3f} um; "
           f"placed windows hold {100 * min(shares):.0f}% to {100 * max(shares):.0f}% "
-          f"(median {100 * sorted(shares)[len(shares) // 2]:.0f}%) of their small shapes in their grid cell")
+          f"(median {100 * sorted(shares)[len(shares) // 2]:.0f}%) of their small shapes in their grid cell; "
+          f"{second} placed on a second choice")
     print(f"deck_windows {arguments.revision}: {len(draws)} draws judged {len(union)} of {total} windows "
           f"({100 * share:.1f}%)" + (f", and up to {unplaced} more among the unplaced" if unplaced else "")
           + f"; {markers} markers in judged rules")
