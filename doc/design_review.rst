@@ -457,13 +457,33 @@ off again as runs r07 and r08.
      - passes, r07 (139 ps worst at SS by the route stage)
    * - C7
      - Timing views optimistic at a few ports. Loaded as a parent loads
-       them, the Liberty views of both revisions ask 16.3 ps less setup
-       at ``ex_rd2_ready`` at SS than the block's own timing of the same
-       port, and up to 3.2 ps less at some ``seq_rd1_`` ports. The
-       paths seen so far pass the output-to-output arc of a full-adder
-       cell, which the views appear to leave out.
+       them, the Liberty views of both revisions asked 16.3 ps less
+       setup at ``ex_rd2_ready`` at SS than the block's own timing of
+       the same port, and 1 to 3.2 ps less at 15 more setup figures of
+       ``seq_`` ports; the hold of ``seq_rd2_valid`` (5.6 ps) and the
+       late clock-to-output of ``apb_pslverr`` (205 ps) were
+       pessimistic beyond the check's 1 ps.
      - medium
-     - None yet. The integration notes give the parent the setup to
-       add; the views' writer is part of the layout tool.
-     - ``make handoff-check``, timing part (1 ps tolerance).
-     - fails, r07 and r08 views
+     - Cause: the layout tool's model writer leaves the full adders'
+       CON to SN arc out of the latest paths (every setup figure equals
+       the block's with that arc disabled, to 0.04 ps); the other two
+       are the writer's own, with no path of the block behind them
+       (``runs/c7_timing_views.rst``). Fix: ``make handoff`` corrects
+       each written view, edge by edge at every class port, from the
+       block's own timing, and lists each shifted table with its size
+       beside the views (``scripts/correct_views.py``).
+     - ``make handoff-check``, timing part (1 ps tolerance, no figure
+       optimistic), with the bad case ``optimistic_arc``.
+     - passes, r10 (both revisions)
+   * - C8
+     - Rule deck coverage. Each sign-off run judges 72 of the die's 357
+       windows, and the three draws of release 1.0 judged about 135 of
+       each revision. The rest of each GDS had never been checked.
+     - medium
+     - Further draws (``make deck-draw SEED=N``) on the release layout,
+       counted by ``scripts/deck_windows.py``, which places each judged
+       window by its small shapes. The command draws dense windows far
+       more often than those over the SRAM row, so new windows come
+       slowly (``runs/r10_release.rst``).
+     - The drc check of each draw, 0 markers in judged rules.
+     - open, r10 (212 of 357 windows of each revision after 11 draws)

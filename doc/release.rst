@@ -1,13 +1,128 @@
 .. ====================================================================
-.. release.rst   Release 1.0 of huchen_vrf
+.. release.rst   Releases of huchen_vrf
 .. ====================================================================
 
-=========================
-Huchen-VRF release 1.0
-=========================
+=====================
+Huchen-VRF releases
+=====================
+
+Release 1.1 is the current release. Release 1.0 follows it below as it
+was delivered.
+
+Release 1.1
+===========
+
+Contents
+--------
+
+Release 1.1 is commit e55a759. It delivers the same two layouts as
+release 1.0, bit for bit in their DEF, with timing views that never ask
+less of a parent than the block needs. The RTL (frozen at 516f37a), the
+constraints and the layout scripts are those of release 1.0. All its
+figures come from run r10, one ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of that commit with an empty ``build/``, followed by
+``make handoff handoff-eco`` (``runs/r10_release.rst``).
+
+What changed
+------------
+
+* Timing views (finding C7). The layout tool's model writer left the
+  full adders' CON to SN arcs out of the latest paths, which made setup
+  figures up to 16.3 ps optimistic, and misstated the hold of
+  ``seq_rd2_valid`` and the late clock-to-output of ``apb_pslverr`` on
+  the pessimistic side. ``make handoff`` now corrects each view from
+  the block's own timing of every class port, edge by edge, and writes
+  a report of each corrected table beside the views (integration notes,
+  section 10; ``runs/c7_timing_views.rst``).
+* The hand-off check has a seventh bad case, a view 3 ps optimistic at
+  one port, on which its timing part fails.
+* The locked limits now set ``cells = 58000``, twice the specification's
+  corrected planned size of 29,000 placed cells, and the bench is
+  locked. The project's open items stand in ``tb/pending``, the one list
+  that the sign-off command allows beside a locked bench.
+* The windows of the die that the rule deck judged are counted over all
+  draws (``scripts/deck_windows.py``, ``make deck-windows``).
+
+Verdicts
+--------
+
+============  ======================  ==================================
+Revision      Configuration           Verdict of run r10
+============  ======================  ==================================
+Base          ``huchen_vrf``          SIGNOFF PASS
+ECO           ``huchen_vrf_eco``      SIGNOFF PASS
+============  ======================  ==================================
+
+Both runs passed the release bars with nothing open, and the record
+check found all 17 recorded figures of each equal to runs r07 and r08
+(``runs/signoff.csv``), so every figure of release 1.0's table below
+holds for release 1.1: setup +220.6 and +220.2 ps, hold +7.6 ps (5 ps
+uncertainty) and +0.9 ps (10 ps), 4.52% and 4.57% hold buffers, 377
+cells moved by the ECO (1.06%), 1.15% static drop, 68.8 mW. Both
+hand-off targets ended with exit code 0. The call of ``make signoff``
+took 88 minutes 11 seconds and ``make handoff handoff-eco`` 4 minutes
+5 seconds.
+
+Closed
+------
+
+* C7, timing views: ``make handoff`` and ``make handoff-eco`` end with
+  exit code 0. Every figure of the 2,033 class ports at SS, TT and FF
+  agrees with the block within 1 ps in both revisions, none optimistic.
+  The largest remaining difference of each class is in the integration
+  notes, section 10.
+* Every check of the sign-off command, the project's own checks and the
+  ECO checks pass on both revisions, as in release 1.0.
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Reason
+     - Where
+   * - ``planned_size``
+     - The requirements ask for about 48,000 placed cells. The full
+       function at queue depth 12 holds 29,723 at placement and 35,449
+       routed, and no logic is added to reach a size. The locked limit
+       now states the corrected planned size.
+     - ``tb/pending``
+   * - Rule deck coverage
+     - Each sign-off run judges 72 of the die's 357 windows. Eleven
+       draws of each revision (the release run's, the same in r09 and
+       r10, and seeds 1 to 9) judged 212 windows of each (59.4%), with
+       no marker in a judged rule. The command draws dense windows far
+       more often than those over the SRAM row: the last draws added 5
+       to 10 new windows each, so nine in ten needs several dozen more
+       draws of each revision. 145 windows of each are never judged.
+     - ``runs/r10_release.rst``
+   * - Test-mode reset (L2)
+     - In test mode a very short ``rst_n`` pulse can leave
+       STATUS.PENDING set; the one surviving mutant.
+     - ``doc/design_review.rst``
+   * - SRAM model
+     - The SRAM has a typical view only, so its timing, its power share
+       and the static drop are estimates.
+     - run records
+   * - Hold padding
+     - The route stage leaves the padded class input ports at 28 to
+       52 ps of hold slack at FF in sign-off, against its 5 ps margin,
+       and 3,904 hold buffers (4.52% of cell area). Both revisions meet
+       every limit with them. Worked on for release 1.2.
+     - ``doc/design_review.rst``
+   * - Timing views, feedthroughs
+     - The late arcs from the APB inputs to ``apb_pslverr`` are 130 to
+       175 ps pessimistic at SS; the check holds no feedthrough.
+     - integration notes, section 10
+
+Release 1.0
+===========
 
 1 Contents
-==========
+----------
 
 Release 1.0 is the ``huchen_vrf`` hard block as chip integration
 receives it, in two revisions built from one commit. The base revision
@@ -26,7 +141,7 @@ release bars, followed by ``make handoff handoff-eco``. Run r09 is
 recorded in ``runs/r09_release.rst``.
 
 2 Verdicts
-==========
+----------
 
 The table gives the verdict of each revision in run r09.
 
@@ -61,7 +176,7 @@ above do not cover the hand-off views, whose check fails on the timing
 part (section 4).
 
 3 Closed
-========
+--------
 
 Every check of the sign-off command passes on both revisions in both
 modes at every corner, with the project's own checks (utilization,
@@ -73,7 +188,7 @@ netlist). The review findings R1 to R11, S1 to S5, L1, L3 and C1 to C6
 are closed (``doc/design_review.rst``).
 
 4 Open
-======
+------
 
 The items below stay open in release 1.0.
 
@@ -114,7 +229,7 @@ The items below stay open in release 1.0.
      - ``runs/r09_release.rst``
 
 5 Rebuilding
-============
+------------
 
 Every view is rebuilt from a clean checkout of the release commit by
 the commands below, with ``build/`` empty. The layout steps run at a

@@ -28,6 +28,8 @@ r07    67d3702  GDS, sign-off        +220.6    0         +7.6      0         0  
 r08    67d3702  ECO, sign-off        +220.2    0         +0.9 (5)  0         0      6,129       r08_eco.rst
 r09    eb7e0ce  release, both        +220.6,   0         +7.6,     0         0      6,074,      r09_release.rst
                 revisions            +220.2              +0.9 (5)                   6,129
+r10    e55a759  release, both        +220.6,   0         +7.6,     0         0      6,074,      r10_release.rst
+                revisions, views     +220.2              +0.9 (5)                   6,129
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

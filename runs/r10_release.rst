@@ -1,0 +1,124 @@
+.. ====================================================================
+.. r10_release.rst   Release run of release 1.1
+.. ====================================================================
+
+==================================
+r10: release run of release 1.1
+==================================
+
+Run r10 built both revisions from a clean clone of commit e55a759 with
+an empty ``build/`` and signed both off under the sign-off command's
+release bars, in one call of ``make signoff SIGNOFF_FLAGS=--release``,
+then built and checked the hand-off views with ``make handoff
+handoff-eco`` on the same clone. Deck draws of ``--seed`` ran beside it.
+
+==========================================  ======================
+Step                                        Wall time
+==========================================  ======================
+``make signoff SIGNOFF_FLAGS=--release``    88 min 11 s (5,291 s)
+``make handoff handoff-eco``                4 min 5 s (245 s)
+Total                                       92 min 16 s
+==========================================  ======================
+
+1 Verdicts
+==========
+
+Both revisions end in SIGNOFF PASS, and the record check found each of
+the 17 recorded figures of each equal to runs r07 and r08
+(``runs/signoff.csv``). The layout did not change from release 1.0: the
+final DEF of r10 is byte for byte that of run r09, and the GDS differs
+from r09's only in the date fields of its library and cell headers (894
+bytes, same size). The closing lines of the two reports:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2351 s
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+           note: 36092 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_read_rate=1 bench_cycles=2588 synth_cells=24811 die_area_um2=34464
+     core_area_um2=32872 cell_area_um2=6073.6 wire_length_um=5.1242e+05 power_mw=68.754
+     period_ns=1.25 setup_slack_ns=0.22064 hold_slack_ns=0.00757 timed_endpoints=42416
+     exceptions=15 excepted_endpoints=2410 max_delays_ns=11.25
+   SIGNOFF PASS huchen_vrf: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+     levels, faults
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1875 s
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+           note: 36542 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_read_rate=1 bench_cycles=2588 synth_cells=24811 die_area_um2=34464
+     core_area_um2=32872 cell_area_um2=6128.9 wire_length_um=5.1369e+05 power_mw=68.835
+     period_ns=1.25 setup_slack_ns=0.22024 hold_slack_ns=0.000907 timed_endpoints=42416
+     exceptions=15 excepted_endpoints=2410 max_delays_ns=11.25
+   SIGNOFF PASS huchen_vrf_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+     faults
+
+The project's own checks and the ECO checks passed in the same call
+(size targets, port skew, the ECO's constraint figures, 377 cells moved
+of 2% allowed, equivalence with the base netlist), each self-test
+failing on its bad inputs. The clone lies outside the project's
+workspace, so the lock check reads N/A, as in r09; ``signoff lock`` in
+the workspace gave LOCK PASS on the same files.
+
+2 Hand-off views
+================
+
+Both targets ended with exit code 0. The timing part of each check:
+
+.. code-block:: text
+
+   PASS  timing  11934 figures at SS, TT, FF within 1.0 ps
+   handoff-check build/handoff/base: PASS
+   PASS  timing  11934 figures at SS, TT, FF within 1.0 ps
+   handoff-check build/handoff/eco: PASS
+
+The correction stage shifted 123, 142 and 145 tables of the base views
+at SS, TT and FF, and 127, 144 and 138 of the ECO views. The largest
+remaining difference of each port class and corner is in the integration
+notes, section 10; no figure is optimistic.
+
+3 Rule deck draws
+=================
+
+Each sign-off run judges a draw of 72 of the die's 357 windows
+(``--seed`` draws others). Further draws ran beside r10 and item 1 of
+the release work, each as ``signoff run CONFIG --only drc --seed N -j J
+--out FOLDER`` (``make deck-draw SEED=N``, ``deck-draw-eco``) on the
+release layouts of the r09 build, which r10 gave again to the byte in
+its DEF. ``scripts/deck_windows.py`` reads each draw's report and window
+cuts, places every cut on the die's grid of 21 x 17 windows by the grid
+cell that holds most of its small shapes (cell shapes, vias, short
+wires), and merges the draws. Its output is ``runs/r10_deck_windows.txt``
+(generated), with every draw's time and every window never judged.
+
+==========  ===============================  ==============  ==============
+Revision    Draws                            Windows judged  Markers in
+                                                             judged rules
+==========  ===============================  ==============  ==============
+Base        r09 and r10 (one draw, the       212 of 357      0
+            same 72 windows), seeds 1 to 9   (59.4%)
+ECO         the same seeds                   212 of 357      0
+                                             (59.4%)
+==========  ===============================  ==============  ==============
+
+The deck took 615 to 2,351 s a draw (``-j 3`` to ``-j 8``, beside other
+runs). New windows per draw fell from 43 (seed 1) to 5 to 10 (seeds 7 to
+9): the command draws dense windows far more often than those over the
+SRAM row and the sparse corners, where 145 windows of each revision
+have never been judged (rows 4 to 12 above all). Nine in ten, 322
+windows, was not reached, and at the present rate needs several dozen
+more draws of each revision. The draws continue.
+
+How far the count can be trusted: of the 1,584 window cuts read, 1,582
+were placed, 1,578 on the grid cell that holds most of their small
+shapes (25% to 91%, median 78%, of them), 4 on their second cell
+because another window of the same draw held the first, and 2 (one per
+revision, seed 3) not at all, so the union per revision is 212, or 213
+at most. A cut holds whole cells that touch its window and, over a
+memory bank, few shapes of its own, which is where a stray cell can
+outweigh the window's own shapes. The script was seen to fail on a
+missing or cut-short window cut, a missing marker database and a report
+without the windows note (``make deck-windows-selftest``).

@@ -10,17 +10,20 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of run r09: the SRAM row across
+The picture shows the routed base revision of runs r09 and r10 (one
+layout): the SRAM row across
 the middle, the write side and control in the north band, the read side in
 the south band, and the refill bus over the channel between banks 3 and 4.
 `doc/layout_placed.png` shows the placed cells alone.
 
 ## Status
 
-This is release 1.0, commit eb7e0ce. Both revisions were built from a
+This is release 1.1, commit e55a759. Both revisions were built from a
 clean clone of that commit by one `make signoff` under the sign-off
-command's release bars (run r09), and `make handoff handoff-eco` built
-their views. The release note is `doc/release.rst`.
+command's release bars (run r10), and `make handoff handoff-eco` built
+and checked their views. Release 1.1 delivers the layouts of release 1.0
+(commit eb7e0ce, run r09) unchanged, with corrected timing views. The
+release note is `doc/release.rst`.
 
 The RTL is frozen at commit 516f37a, where the second plan review added
 read done pulses, one outstanding APB write, a two-flop view of the
@@ -30,29 +33,35 @@ from a report, a review or a failing test.
 
 Closed:
 
-* The base revision. Run r09 ends in SIGNOFF PASS under the release bars
+* The base revision. Run r10 ends in SIGNOFF PASS under the release bars
   in both modes at every corner, and the project's own checks pass on the
-  same layout. Every figure equals that of run r07 on commit 67d3702. The
-  scan chains follow the clock tree, which took the hold buffers from
-  7.24% to 4.52% of cell area, `presetn` is bounded to the APB outputs
-  (review finding L3), and the route stage times its own extraction
-  (findings C1 to C6).
+  same layout. Every recorded figure equals that of run r07 on commit
+  67d3702. The scan chains follow the clock tree, `presetn` is bounded to
+  the APB outputs (review finding L3), and the route stage times its own
+  extraction (findings C1 to C6).
 * The ECO revision. The same call ran the scripted ECO (`flow/eco.tcl`) on
   the routed base database, which closes 10 ps of hold uncertainty and
   110 ps of transition. Its run ends in SIGNOFF PASS under the release
-  bars in both modes at every corner, with the figures of run r08, and
-  the project's ECO checks pass (constraint figures, cell moves,
-  equivalence with the base netlist, size targets and port skew).
-* The rule deck found no marker in a judged rule in the run's draw and in
-  two further draws of each revision, about 135 of the die's 357 windows.
+  bars with the figures of run r08, and the project's ECO checks pass
+  (constraint figures, cell moves, equivalence with the base netlist,
+  size targets and port skew).
+* Hand-off views (finding C7). The layout tool's model writer leaves the
+  full adders' CON to SN arcs out of the latest paths, which made setup
+  views up to 16.3 ps optimistic. `make handoff` now corrects each view
+  from the block's own timing and lists every corrected table beside
+  the views; `make handoff` and `make handoff-eco` end with exit code 0,
+  every class port figure within 1 ps of the block and none optimistic
+  (`doc/integration.rst` section 10, `runs/c7_timing_views.rst`).
 
 Open:
 
-* Hand-off views. `make handoff` and `make handoff-eco` build every view
-  and load it as a parent would, but end with exit code 2: the Liberty
-  views ask up to 16.3 ps less setup at `ex_rd2_ready` than the block
-  needs (finding C7, `doc/integration.rst` section 10). Every other part
-  of the check passes.
+* Rule deck coverage (finding C8). Each sign-off run judges 72 of the
+  die's 357 windows. Eleven draws of each revision
+  (the release run's and seeds 1 to 9) judged 212 of them (59.4%), with no
+  marker in a judged rule; the other 145 of each have never been judged
+  (`runs/r10_deck_windows.txt`). The command draws dense windows far more
+  often than those over the SRAM row, so nine in ten needs several dozen
+  more draws; they continue.
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 35,449 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
@@ -62,14 +71,18 @@ Open:
   (its timing, power and the static drop) is an estimate.
 * A request can be lost in test mode after a very short core reset (L2,
   the one surviving mutant, `doc/design_review.rst` section 4).
+* Hold padding: the route stage pads the class input ports to 28 to 52 ps
+  of hold slack at FF against its 5 ps margin (3,904 hold buffers, 4.52%
+  of cell area). Release 1.2 works on it.
 
 ## Targets and results
 
-Base and ECO figures come from run r09 on commit eb7e0ce, the release
-run, and equal those of runs r07 and r08 on commit 67d3702, which
-`runs/signoff.csv` holds. Run records are in `runs/`.
+Base and ECO figures come from run r10 on commit e55a759, the release
+run of release 1.1, and equal those of runs r07 and r08 on commit
+67d3702, which `runs/signoff.csv` holds, and of run r09 (release 1.0).
+Run records are in `runs/`.
 
-| Target | Requirement | Base (r09) | ECO (r09) | State |
+| Target | Requirement | Base (r10) | ECO (r10) | State |
 |---|---|---|---|---|
 | Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +220.6 ps | setup slack +220.2 ps | met |
 | Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +7.6 ps | hold slack +0.9 ps | met |
@@ -105,6 +118,10 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics, constraints and pin order, `build/handoff/base/`, then `make handoff-check` on them |
 | `make handoff-eco` | the same views of the ECO revision, `build/handoff/eco/`, then the same check |
 | `make handoff-check` | the views loaded as a parent loads them and held against the layout; `make handoff-check-selftest` shows each part failing on a bad view |
+| `make handoff-paths` | the written and corrected view's clock arcs and the block's paths, cell by cell, at the ports of finding C7 |
+| `make adder-arc-case` | a small netlist's setup and hold beside its written timing model, with and without the full adder's CON to SN arc |
+| `make deck-draw SEED=N` | one more draw of the rule deck on the base layout (`deck-draw-eco` on the ECO layout), each into its own folder |
+| `make deck-windows` | the windows that the deck's draws judged, merged per revision; `make deck-windows-selftest` shows it failing on damaged draws |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
