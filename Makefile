@@ -102,6 +102,15 @@ ROUTE_REPORT_INPUTS  = flow/settings.tcl $(PNR_HOOKS) flow/route_report.tcl flow
 ROUTE_REPORTS        = $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/reports/route_timing_$(mode).rpt)
 route-reports: $(ROUTE_REPORTS)
 
+# Every end that a hold cell pads, with its slack on the route stage's
+# extraction (flow/padded_ends.tcl), for scripts/port_hold_table.py
+.PHONY: padded-ends
+padded-ends: $(PNR_DIR)/route.def
+	@SDC=$(dir $(SDC))huchen_vrf_func.sdc PADDED_ENDS=$(PNR_DIR)/reports/padded_ends.txt \
+	  $(PNR_COMMAND) -log $(PNR_DIR)/logs/padded_ends.log flow/padded_ends.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/padded_ends.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/padded_ends.log
+
 $(PNR_DIR)/route_report.hash: FORCE
 	$(call stamp,$(ROUTE_REPORT_INPUTS),$(PNR_SETTINGS))
 

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--signoff", help="sign-off timing table at FF, func mode (sta.tsv)")
     parser.add_argument("--margin", type=float, default=5.0, help="the route stage's hold margin (ps)")
     parser.add_argument("--sample", type=int, default=20, help="padded ports shown of each kind")
+    parser.add_argument("--ends", help="every end that a hold cell pads (flow/padded_ends.tcl); with --signoff, "
+                                       "the ends more than one step of the smallest hold cell over the margin")
     arguments = parser.parse_args()
 
     try:
@@ -100,6 +102,27 @@ def main():
                 raise ValueError(f"sign-off has no hold slack at the endpoints of {len(missing)} ports, "
                                  f"such as {missing[0]}")
             signoff = {port: ends[stages["routed"][port]["end"]] for port in ports}
+        step = None
+        for line in Path(arguments.reports, "route_port_hold_routed.txt").read_text().splitlines():
+            if line.startswith("# smallest hold cell") and "median delay" in line:
+                step = float(line.split("median delay")[1].split()[0])
+        if step is None:
+            raise ValueError("route_port_hold_routed.txt gives no step of the smallest hold cell")
+        padded_ends = []
+        if arguments.ends:
+            if not ends:
+                raise ValueError("--ends needs --signoff")
+            for number, line in enumerate(Path(arguments.ends).read_text().splitlines(), 1):
+                if line.startswith("#") or not line.strip():
+                    continue
+                words = line.split()
+                if len(words) != 4:
+                    raise ValueError(f"{arguments.ends}:{number}: unreadable line '{line[:60]}'")
+                if words[0] not in ends:
+                    raise ValueError(f"sign-off has no hold slack at {words[0]}")
+                padded_ends.append((words[0], float(words[1]), words[2], words[3], ends[words[0]]))
+            if not padded_ends:
+                raise ValueError(f"{arguments.ends}: no ends")
     except (OSError, ValueError) as error:
         print(f"port_hold_table: FAIL, {error}")
         return 1
@@ -126,8 +149,8 @@ def main():
           f"{'start':>7} {'capture':>7}")
     for kind in KINDS:
         members = [port for port in ports if kind_of(port) == kind and stages["routed"][port]["pads"] > 0]
-        step = max(1, len(members) // arguments.sample)
-        for port in members[::step][:arguments.sample]:
+        stride = max(1, len(members) // arguments.sample)
+        for port in members[::stride][:arguments.sample]:
             cells = [f"{stages[tag][port]['slack']:6.1f}/{stages[tag][port]['pads']:<3d}" for tag in
                      ("pre1", "post1", "post2", "routed")]
             print(f"{port:18} {' '.join(f'{cell:>11}' for cell in cells)} "
@@ -145,6 +168,21 @@ def main():
         below, above = sum(1 for value in values if value < 0), sum(1 for value in values if value >= edges[-1] + 5)
         print(f"{label:10} " + " ".join(f"{low:>2}-{low + 5:<2}:{count:<4d}" for low, count in zip(edges, counts) if count)
               + (f" under 0: {below}" if below else "") + (f" from {edges[-1] + 5}: {above}" if above else ""))
+
+    if padded_ends:
+        bound = margin + step
+        over = sorted((end for end in padded_ends if end[4] > bound), key=lambda end: -end[4])
+        print()
+        print(f"Padded ends: {len(padded_ends)}; one step of the smallest hold cell at FF is {step:.1f} ps, so an end "
+              f"more than {bound:.1f} ps in sign-off is more than a step over the margin")
+        classes = sorted({end[2] for end in padded_ends})
+        for name in classes:
+            members = [end for end in padded_ends if end[2] == name]
+            print(f"  {name:9} {len(members):5d} padded ends, {sum(1 for end in members if end[4] > bound):4d} over "
+                  f"a step; sign-off {spread([end[4] for end in members])}")
+        print(f"{'endpoint':45} {'class':9} {'route':>6} {'sign-off':>8}  start point")
+        for end, slack, name, start, signed in over:
+            print(f"{end:45} {name:9} {slack:6.1f} {signed:8.1f}  {start}")
     return 0
 
 
