@@ -7,8 +7,8 @@
 # Reads the route stage's port hold files (flow/port_hold.tcl:
 # route_port_hold_pre1, post1, pre2, post2 and routed) and, if given, a
 # sign-off run's timing table of the same layout at FF in the func mode
-# (timing/func/FF/sta.tsv), whose 'slack min hold' rows give each
-# endpoint's hold slack. Each port is held to the endpoint of its worst
+# (timing/func/FF/sta.tsv), whose 'slack min hold' and 'slack min
+# output hold' rows give each endpoint's hold slack. Each port is held to the endpoint of its worst
 # hold path on the route stage's extraction. It prints
 #
 #   * per kind of port (seq_, ex_, ld_wr_data, bus_in): how many ports
@@ -58,7 +58,7 @@ def read_signoff(path):
     """Hold slack (ps) of each endpoint."""
     slacks = {}
     for line in Path(path).read_text().splitlines():
-        if not line.startswith("slack\tmin\thold\t"):
+        if not (line.startswith("slack\tmin\thold\t") or line.startswith("slack\tmin\toutput hold\t")):
             continue
         words = line.split("\t")
         if len(words) < 6:
@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--signoff", help="sign-off timing table at FF, func mode (sta.tsv)")
     parser.add_argument("--margin", type=float, default=5.0, help="the route stage's hold margin (ps)")
     parser.add_argument("--sample", type=int, default=20, help="padded ports shown of each kind")
+    parser.add_argument("--step", type=float, help="one step of the smallest hold cell (ps), in place of the "
+                                                   "median that the routed report gives")
     parser.add_argument("--ends", help="every end that a hold cell pads (flow/padded_ends.tcl); with --signoff, "
                                        "the ends more than one step of the smallest hold cell over the margin")
     arguments = parser.parse_args()
@@ -106,6 +108,8 @@ def main():
         for line in Path(arguments.reports, "route_port_hold_routed.txt").read_text().splitlines():
             if line.startswith("# smallest hold cell") and "median delay" in line:
                 step = float(line.split("median delay")[1].split()[0])
+        if arguments.step is not None:
+            step = arguments.step
         if step is None:
             raise ValueError("route_port_hold_routed.txt gives no step of the smallest hold cell")
         padded_ends = []
