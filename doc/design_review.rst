@@ -487,3 +487,24 @@ off again as runs r07 and r08.
        slowly (``runs/r10_release.rst``).
      - The drc check of each draw, 0 markers in judged rules.
      - open, r10 (212 of 357 windows of each revision after 11 draws)
+   * - C9
+     - Hold padding beyond the need. The route stage laid 1,780 to 1,970
+       hold buffers in every layout since r07, also at ends that met
+       its 5 ps margin, and left the padded class input ports at 28 to
+       52 ps of hold slack at FF in sign-off (r10), with 3,904 hold
+       buffers in all (4.52% of cell area).
+     - medium
+     - Cause: the layout tool's hold repair keeps slack in hand at ends
+       that already meet the margin (827 of the 868 ports that its
+       first call padded met it before), and works on global-route
+       estimates that read about 10 ps more clock skew than the
+       extraction (``runs/r11_signoff.rst``). Fix: the route stage pads
+       only the ends under the margin (``hook_repair_hold``); its
+       reports read the constraints with the extraction loaded, as
+       sign-off does.
+     - The route stage's port hold reports, ``make padded-ends``,
+       ``scripts/port_hold_table.py``, the sign-off runs of both
+       revisions.
+     - passes in part, r11 and r12 (1,936 hold buffers, 2.68%); 103 of
+       1,499 padded ends, all padded by the tree stage, stay more than
+       one step of the smallest hold cell over the margin

@@ -366,9 +366,13 @@ The open items of both revisions are listed below with their state.
        STATUS.PENDING set.
      - reproduced, not in the bench
    * - Port-path padding
-     - Input port paths end 31 to 59 ps over hold at FF, against the
-       5 ps aimed for (run r07).
-     - recorded
+     - In release 1.1 the padded input port paths end at 28 to 52 ps of
+       hold slack at FF in sign-off, against the 5 ps margin, with
+       3,904 hold buffers (4.52% of cell area; run r10). The flow on the
+       main line pads only the ends under the margin: runs r11 and r12
+       hold 1,936 hold buffers (2.68%) and sign off both revisions; no
+       release has been built from it yet (finding C9).
+     - release 1.1: as stated; fix signed off, release pending
 
 12 Delivery notes
 =================

@@ -75,6 +75,16 @@ Both targets ended with exit code 0. The timing part of each check:
    PASS  timing  11934 figures at SS, TT, FF within 1.0 ps
    handoff-check build/handoff/eco: PASS
 
+After the run, ``make handoff-check-selftest`` on the same clone and the
+base views failed each of its seven bad cases on its own part; the
+timing cases:
+
+.. code-block:: text
+
+   changed_arc: FAIL  timing  seq_rd2_count[4] setup at SS: Liberty -22.29 ps, block -34.88 ps, +12.59 ps
+   optimistic_arc: FAIL  timing  seq_rd2_count[4] setup at SS: Liberty -37.88 ps, block -34.88 ps, -3.00 ps (optimistic)
+   handoff-check-selftest: PASS
+
 The correction stage shifted 123, 142 and 145 tables of the base views
 at SS, TT and FF, and 127, 144 and 138 of the ECO views. The largest
 remaining difference of each port class and corner is in the integration

@@ -30,6 +30,8 @@ r09    eb7e0ce  release, both        +220.6,   0         +7.6,     0         0  
                 revisions            +220.2              +0.9 (5)                   6,129
 r10    e55a759  release, both        +220.6,   0         +7.6,     0         0      6,074,      r10_release.rst
                 revisions, views     +220.2              +0.9 (5)                   6,129
+r11    bc35e3a  GDS, sign-off        +220.1    0         +5.4      0         0      5,982       r11_signoff.rst
+r12    bc35e3a  ECO, sign-off        +219.0    0         +0.9 (5)  0         0      6,033       r12_eco.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

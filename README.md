@@ -10,8 +10,8 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of runs r09 and r10 (one
-layout): the SRAM row across
+The picture shows the routed base revision of run r11 (the main line, with
+the hold padding cut): the SRAM row across
 the middle, the write side and control in the north band, the read side in
 the south band, and the refill bus over the channel between banks 3 and 4.
 `doc/layout_placed.png` shows the placed cells alone.
@@ -71,15 +71,26 @@ Open:
   (its timing, power and the static drop) is an estimate.
 * A request can be lost in test mode after a very short core reset (L2,
   the one surviving mutant, `doc/design_review.rst` section 4).
-* Hold padding: the route stage pads the class input ports to 28 to 52 ps
-  of hold slack at FF against its 5 ps margin (3,904 hold buffers, 4.52%
-  of cell area). Release 1.2 works on it.
+* Hold padding (finding C9, for release 1.2). In release 1.1 the route
+  stage pads the class input ports to 28 to 52 ps of hold slack at FF
+  against its 5 ps margin (3,904 hold buffers, 4.52% of cell area). The
+  main line now pads only the ends under the margin: runs r11 (base) and
+  r12 (ECO), on commit bc35e3a, end in SIGNOFF PASS with 1,936 hold
+  buffers (2.68%) in the base, and their figures are in
+  `runs/signoff.csv`. 103 of the 1,499 padded ends, all padded at the
+  tree stage, still sit more than one step of the smallest hold cell
+  over the margin (`runs/r11_signoff.rst`). No release has been built
+  from these layouts yet (release run r13, and the rule deck's coverage
+  on them, are to come), so the views and figures of release 1.1 are
+  the delivered ones.
 
 ## Targets and results
 
 Base and ECO figures come from run r10 on commit e55a759, the release
 run of release 1.1, and equal those of runs r07 and r08 on commit
-67d3702, which `runs/signoff.csv` holds, and of run r09 (release 1.0).
+67d3702 and of run r09 (release 1.0). `runs/signoff.csv` now holds the
+figures of runs r11 and r12 of the main line (hold padding, above),
+which `runs/r11_signoff.rst` and `runs/r12_eco.rst` set beside these.
 Run records are in `runs/`.
 
 | Target | Requirement | Base (r10) | ECO (r10) | State |
