@@ -23,7 +23,9 @@ clean clone of that commit by one `make signoff` under the sign-off
 command's release bars (run r10), and `make handoff handoff-eco` built
 and checked their views. Release 1.1 delivers the layouts of release 1.0
 (commit eb7e0ce, run r09) unchanged, with corrected timing views. The
-release note is `doc/release.rst`.
+release note is `doc/release.rst`. Release 1.1 is rebuilt from commit
+e55a759; the main line since commit bc35e3a builds the layouts of runs
+r11 and r12 (hold padding, below), from which no release is built yet.
 
 The RTL is frozen at commit 516f37a, where the second plan review added
 read done pulses, one outstanding APB write, a two-flop view of the
