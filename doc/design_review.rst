@@ -506,5 +506,6 @@ off again as runs r07 and r08.
        ``scripts/port_hold_table.py``, the sign-off runs of both
        revisions.
      - passes in part, r11 and r12 (1,936 hold buffers, 2.68%); 103 of
-       1,499 padded ends, all padded by the tree stage, stay more than
-       one step of the smallest hold cell over the margin
+       1,499 padded ends, all padded by the tree stage, whose own
+       repair keeps slack in hand too, stay more than one step of the
+       smallest hold cell over the margin

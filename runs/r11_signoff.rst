@@ -227,8 +227,18 @@ stage:
 * 21 other port paths (``u_cmd_rd0.head``, ``u_bus.stage1`` and
   others), up to 35.4 ps.
 
-Why the tree stage's pads at these ends outlast their need was not
-found in this run; the first candidates are the clock arrivals, which
-the route stage's repairs and placement move after the tree stage has
-padded. The aim is therefore met for 1,396 of the 1,499 padded ends and
-open for these 103.
+The tree stage pads these ends beyond their need itself. Read right
+after the tree stage's repair (placement estimates, FF), the end
+``u_wbuf_wl.g_entry[2].value[61]$_DFF_P_/D`` already held 55.5 ps of
+hold slack behind three hold cells, while the same port's worst end,
+``u_wbuf_wl.g_entry[0].value[61]$_DFF_P_/D``, held 13.1 ps; the SRAM
+input ``u_sram7.u_ram/wd_in[70]`` held 37.6 ps behind one (an
+exploratory session on the r11 build; 67.3 and 37.8 ps on the route
+stage's extraction). The tree stage's repair still runs without
+``-hold_missed_only``, so it keeps slack in hand as the route stage's
+did. In a trial layout with the tree stage's repair going through the
+same hook (not signed off), the tree stage laid 1,434 hold buffers in
+place of 1,735, the layout held 1,878 in all, and the class input ports
+read a median 17.5 to 18.7 ps on the route stage's extraction. Cutting
+the tree stage's padding the same way is the next step; until then the
+aim is met for 1,396 of the 1,499 padded ends and open for these 103.

@@ -81,7 +81,8 @@ Open:
   buffers (2.68%) in the base, and their figures are in
   `runs/signoff.csv`. 103 of the 1,499 padded ends, all padded at the
   tree stage, still sit more than one step of the smallest hold cell
-  over the margin (`runs/r11_signoff.rst`). No release has been built
+  over the margin (`runs/r11_signoff.rst`): the tree stage's own hold
+  repair keeps slack in hand as well, which is to be cut next. No release has been built
   from these layouts yet (release run r13, and the rule deck's coverage
   on them, are to come), so the views and figures of release 1.1 are
   the delivered ones.
