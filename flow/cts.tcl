@@ -502,14 +502,9 @@ foreach inst [$block getInsts] {
 # on fractional drives keeps from every other step. Scan inputs, short
 # register paths and the SRAM inputs at FF take several thousand pads,
 # and delay cells need about 40% fewer of them than buffers.
-# It pads only the ends under the margin (hook_repair_hold), as the route
-# stage does. Run r11 found the layout tool's plain repair here keeping
-# slack in hand as well: right after it, the end
-# u_wbuf_wl.g_entry[2].value[61] held 55.5 ps behind three hold cells,
-# where the same port's worst end held 13.1 ps (runs/r11_signoff.rst).
 set hold_cells [get_lib_cells */$hold_cell_pattern]
 unset_dont_use $hold_cells
-hook_repair_hold $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
