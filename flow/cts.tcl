@@ -506,6 +506,12 @@ set hold_cells [get_lib_cells */$hold_cell_pattern]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+# The repair pads the worst end first: where ends share a start, it may
+# pad one end's branch and later the shared stem for the others, so that
+# the first pad serves nothing. Those cells are taken out again.
+source flow/hold_trim.tcl
+set trimmed [trim_hold_cells $hold_margin $hold_trim_guard $reports/cts_hold_trim.txt]
+puts "cts: $trimmed hold cells removed that no end needs any more ($reports/cts_hold_trim.txt)"
 detailed_placement
 check_placement
 

@@ -106,6 +106,11 @@ set port_skew_max    30
 set port_skew_aim    20
 set rehang_radius    40
 set hold_margin      5
+# A hold cell laid at the tree stage is taken out again when the worst
+# path through it would still hold the margin and this much more without
+# it (flow/hold_trim.tcl); the route stage repairs what the extraction
+# then finds under the margin.
+set hold_trim_guard  2
 set hold_cell_pattern HB*_ASAP7_75t_L
 set hold_area_max    0.08
 set port_buffer      BUFx4_ASAP7_75t_L
