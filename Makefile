@@ -171,7 +171,9 @@ clean:
 # of the placed netlist, the early sign-off on the placed DEF and the
 # floorplan and scan targets.
 CI_DIR    = $(BUILD)/ci
-SIGNOFF   = signoff run signoff/huchen_vrf.toml -j 8
+# Cores for a sign-off run; its figures do not depend on them.
+SIGNOFF_JOBS ?= 8
+SIGNOFF   = signoff run signoff/huchen_vrf.toml -j $(SIGNOFF_JOBS)
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
@@ -547,7 +549,7 @@ ECO_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/eco.tcl $(sort $(wildcard
 ECO_DEF          = $(ECO_DIR)/huchen_vrf.def
 ECO_V            = $(ECO_DIR)/huchen_vrf.v
 ECO_GDS          = $(ECO_DIR)/huchen_vrf.gds
-ECO_SIGNOFF      = signoff run signoff/huchen_vrf_eco.toml -j 8 -D build=$(BUILD)
+ECO_SIGNOFF      = signoff run signoff/huchen_vrf_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 ECO_SIGNOFF_DIR  = $(ECO_DIR)/signoff
 ECO_CHECKS_DIR   = $(ECO_DIR)/checks
 ECO_HOLD_PS      = 10
