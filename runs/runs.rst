@@ -32,6 +32,10 @@ r10    e55a759  release, both        +220.6,   0         +7.6,     0         0  
                 revisions, views     +220.2              +0.9 (5)                   6,129
 r11    bc35e3a  GDS, sign-off        +220.1    0         +5.4      0         0      5,982       r11_signoff.rst
 r12    bc35e3a  ECO, sign-off        +219.0    0         +0.9 (5)  0         0      6,033       r12_eco.rst
+t13    04a4e8f  GDS, sign-off,       +206.6    0         +4.1      0         0      5,981       r13_signoff.rst
+                trial (6)                                                                  section 2
+r13    cdf3b86  GDS, sign-off        +233.8    0         +4.6      0         0      5,965       r13_signoff.rst
+r14    cdf3b86  ECO, sign-off        +234.2    0         +2.7 (5)  0         0      6,016       r14_eco.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:
@@ -44,6 +48,7 @@ Notes on the table:
 4. Markers of the rule deck in the sign-off run; the router's own check
    found none.
 5. Hold slack with the ECO revision's 10 ps uncertainty.
+6. A trial in a clone, base revision only, taken back (commit 18aa5d0).
 
 Slack from r03 on is the sign-off command's, on its own extraction.
 Area in r03 and r04 includes the clock tree and hold buffers.
