@@ -486,7 +486,10 @@ off again as runs r07 and r08.
        more often than those over the SRAM row, so new windows come
        slowly (``runs/r10_release.rst``).
      - The drc check of each draw, 0 markers in judged rules.
-     - open, r10 (212 of 357 windows of each revision after 11 draws)
+     - open; release 1.1 layouts 259 (base, 19 draws) and 231 (ECO, 14
+       draws) of 357 windows; release 1.2 layouts 206 (base, 7 draws)
+       and 150 (ECO, 3 draws), r15; draws chosen by a screen of their
+       window cuts since seed 14
    * - C9
      - Hold padding beyond the need. The route stage laid 1,780 to 1,970
        hold buffers in every layout since r07, also at ends that met
@@ -494,18 +497,22 @@ off again as runs r07 and r08.
        52 ps of hold slack at FF in sign-off (r10), with 3,904 hold
        buffers in all (4.52% of cell area).
      - medium
-     - Cause: the layout tool's hold repair keeps slack in hand at ends
-       that already meet the margin (827 of the 868 ports that its
-       first call padded met it before), and works on global-route
-       estimates that read about 10 ps more clock skew than the
-       extraction (``runs/r11_signoff.rst``). Fix: the route stage pads
-       only the ends under the margin (``hook_repair_hold``); its
-       reports read the constraints with the extraction loaded, as
-       sign-off does.
+     - Cause, in two parts. The layout tool's hold repair keeps slack in
+       hand at ends that already meet the margin (827 of the 868 ports
+       that the route stage's first call padded met it before;
+       ``runs/r11_signoff.rst``). And it pads the worst end first, never
+       taking a cell out again: where ends share a start, it padded one
+       end's branch and later the shared stem for the others, leaving
+       the branch cells surplus (``u_wbuf_wl.g_entry[2]`` at 65 ps;
+       ``runs/r13_signoff.rst``). Fix: the route stage pads only the
+       ends under the margin (``hook_repair_hold``, r11), and the tree
+       stage takes out each hold cell whose worst path would still hold
+       the margin and 2 ps without it (``flow/hold_trim.tcl``, r13).
+       Limiting the tree stage's repair to the missed ends instead was
+       tried and taken back (175 ends over a step, setup -13.5 ps).
      - The route stage's port hold reports, ``make padded-ends``,
        ``scripts/port_hold_table.py``, the sign-off runs of both
        revisions.
-     - passes in part, r11 and r12 (1,936 hold buffers, 2.68%); 103 of
-       1,499 padded ends, all padded by the tree stage, whose own
-       repair keeps slack in hand too, stay more than one step of the
-       smallest hold cell over the margin
+     - passes, r13 to r15 (1,710 hold buffers, 2.42%); 38 of 1,390
+       padded ends stay more than one step of the smallest hold cell
+       over the margin, each listed with its reason

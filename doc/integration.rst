@@ -223,21 +223,31 @@ registers, logic and clock tree are those of the base, which the sign-off
 command's frozen check confirms, and its netlist is proved equivalent to
 the base netlist. It closes a hold uncertainty of 10 ps in place of 5 ps
 and a maximum transition of 110 ps in place of 160 ps. The table gives
-its figures from run r08 beside the base's from run r07.
+the figures of release 1.2 (runs r13 and r14, which run r15 repeated
+under the release bars) beside those of release 1.1 (runs r07 and r08,
+repeated by r10).
 
-====================================  ==============  ==============
-Figure                                Base (r07)      ECO (r08)
-====================================  ==============  ==============
-Hold uncertainty                      5 ps            10 ps
-Hold slack, FF                        +7.6 ps         +0.9 ps
-Max transition limit                  160 ps          110 ps
-Worst transition, SS                  134.4 ps        98.9 ps
-Setup slack, SS                       +220.6 ps       +220.2 ps
-Cells added / resized / moved         --              626 / 820 / 377
-Cells moved, share of placed cells    --              1.06%
-Hold-buffer area                      4.52%           4.57%
-Static drop                           1.15%           1.15%
-====================================  ==============  ==============
+====================================  ==============  ==============  ==============  ==============
+Figure                                Base, 1.1       ECO, 1.1        Base, 1.2       ECO, 1.2
+                                      (r07)           (r08)           (r13)           (r14)
+====================================  ==============  ==============  ==============  ==============
+Hold uncertainty                      5 ps            10 ps           5 ps            10 ps
+Hold slack, FF                        +7.6 ps         +0.9 ps         +4.6 ps         +2.7 ps
+Max transition limit                  160 ps          110 ps          160 ps          110 ps
+Worst transition, SS                  134.4 ps        98.9 ps         152.3 ps        101.7 ps
+Setup slack, SS                       +220.6 ps       +220.2 ps       +233.8 ps       +234.2 ps
+Cells added / resized / moved         --              626 / 820 /     --              629 / 444 /
+                                                      377                             199
+  of the added, hold buffers          --              --              --              17
+Cells moved, share of placed cells    --              1.06%           --              0.60%
+Hold-buffer area                      4.52%           4.57%           2.42%           2.46%
+Static drop                           1.15%           1.15%           1.15%           1.15%
+====================================  ==============  ==============  ==============  ==============
+
+In release 1.2 the base carries far fewer surplus hold cells (finding
+C9), so the ECO starts at -0.4 ps of hold at FF under its 10 ps (one
+end under 0 ps) and adds 17 hold buffers to reach it; its other 612
+added cells are buffers for the 110 ps transition limit.
 
 Its views are built and checked the same way (section 8), under
 ``build/handoff/eco/``. Its constraint files are
@@ -292,29 +302,33 @@ largest 16.32 ps, ``ex_rd2_ready`` rising), 68 clock-to-output tables
 read between load points (under 1 ps each), 29 figures 0.01 ps
 optimistic by rounding, and 3 tables pessimistic beyond every block path
 (``apb_pslverr`` by 195 and 209 ps, the hold of ``seq_rd2_valid`` by
-5.55 ps).
+5.55 ps). On the layouts of release 1.2 (run r15) it shifted 113, 125
+and 132 tables of the base views and 113, 121 and 133 of the ECO views.
 
 After the correction, every figure of the 2,033 class ports (seq_, ex_,
 ld_, bus_, apb_) at SS, TT and FF agrees with the block within 1 ps in
 both revisions, and none is optimistic. The largest remaining
-differences, view less block, from the check of run r10 (positive is
-pessimistic for setup, hold and the latest clock-to-output; the earliest
-clock-to-output is listed as the block less the view):
+differences, view less block, from the check of run r15 (release 1.2;
+positive is pessimistic for setup, hold and the latest clock-to-output;
+the earliest clock-to-output is listed as the block less the view):
 
 ======  ==========================  ==========================  ==========================
 Class   SS (base / ECO)             TT (base / ECO)             FF (base / ECO)
 ======  ==========================  ==========================  ==========================
-seq\_   +0.62 / +0.61, c2o max      +0.79 / +0.78, c2o max      +0.53 / +0.52, c2o max
-ex\_    +0.84 / +0.85, c2o min      +0.63 / +0.63, c2o max      +0.49 / +0.50, c2o max
-ld\_    +0.48 / +0.48, c2o max      +0.48 / +0.48, c2o max      +0.40 / +0.41, c2o max
-bus\_   +0.64 / +0.64, c2o max      +0.60 / +0.59, c2o max      +0.42 / +0.42, c2o max
-apb\_   +0.78 / +0.64, c2o max      +0.49 / +0.39, c2o max      +0.29 / +0.29, c2o max
+seq\_   +0.60 / +0.60, c2o max      +0.75 / +0.76, c2o max      +0.49 / +0.50, c2o max
+ex\_    +0.88 / +0.88, c2o min      +0.62 / +0.62, c2o min      +0.49 / +0.49, c2o max
+ld\_    +0.45 / +0.45, c2o max      +0.46 / +0.45, c2o max      +0.49 / +0.50, c2o max
+bus\_   +0.59 / +0.58, c2o max      +0.59 / +0.59, c2o max      +0.47 / +0.47, c2o max
+apb\_   +0.79 / +0.64, c2o max      +0.48 / +0.39, c2o max      +0.29 / +0.29, c2o max
 ======  ==========================  ==========================  ==========================
 
-Every figure is in ps and on the pessimistic side; the most optimistic
-difference in every class and corner is 0.00 ps. The setup and hold
-figures agree within 0.01 ps, and the clock-to-output figures differ by
-what the tables give between their load points at 10 fF.
+Every figure is in ps and on the pessimistic side, and the check, which
+fails on any optimistic figure, passed for both revisions. Hold figures
+agree within 0.01 ps; setup figures within 0.01 ps except the ``seq_``
+valid inputs (up to +0.43 ps, ``seq_rd2_valid`` at SS) and
+``apb_pwdata`` (up to +0.33 ps at SS), and the clock-to-output
+figures differ by what the tables give between their load points at
+10 fF.
 
 ``make handoff`` and ``make handoff-eco`` end with exit code 0, and the
 parent needs to add nothing to the views' setup. Not corrected, since
@@ -356,23 +370,27 @@ The open items of both revisions are listed below with their state.
      - estimate
    * - Rule deck
      - Each sign-off run judges 72 of the die's 357 windows, as the
-       command draws them. Over 11 draws of each revision, 212 windows
-       (59.4%) were judged, with no marker in a judged rule
-       (``runs/r10_release.rst``). The command draws dense windows
-       far more often than those over the SRAM row.
+       command draws them. On the layouts of release 1.2, 7 draws of
+       the base judged 206 windows (57.7%) and 3 of the ECO revision 150
+       (42.0%); on those of release 1.1, 19 and 14 draws judged 259
+       (72.5%) and 231 (64.7%). No judged rule has a marker
+       (``runs/r15_release.rst``, ``runs/r10_release.rst``). The
+       command draws dense windows far more often than those over the
+       SRAM row.
      - partial (C8)
    * - Test-mode reset (L2)
      - A very short ``rst_n`` pulse in test mode can leave
        STATUS.PENDING set.
      - reproduced, not in the bench
    * - Port-path padding
-     - In release 1.1 the padded input port paths end at 28 to 52 ps of
-       hold slack at FF in sign-off, against the 5 ps margin, with
-       3,904 hold buffers (4.52% of cell area; run r10). The flow on the
-       main line pads only the ends under the margin: runs r11 and r12
-       hold 1,936 hold buffers (2.68%) and sign off both revisions; no
-       release has been built from it yet (finding C9).
-     - release 1.1: as stated; fix signed off, release pending
+     - Since release 1.2 the route stage pads only the ends under its
+       margin and the tree stage takes out the hold cells that no end
+       needs: 1,710 hold buffers (2.42% of cell area) in the base and
+       1,727 (2.46%) in the ECO revision, against 3,904 and 3,906 in
+       release 1.1. 38 of the base's 1,390 padded ends stay more than one
+       step of the smallest hold cell (24.6 ps) over the 5 ps margin, at
+       up to 38.5 ps of hold slack at FF (``runs/r13_signoff.rst``).
+     - closed (C9), r13 to r15; 38 ends listed
 
 12 Delivery notes
 =================
@@ -385,7 +403,8 @@ The timing views hold the clock tree without its 5% derate, and are
 exact only with propagated clocks at the parent. The pin order of
 section 2 and the drop split of section 7 hold until the parent asks for
 a change. The block's measured static drop is 1.15% of the supply in
-both revisions (runs r07 to r10), within its 2% share. Release 1.1
-(``doc/release.rst``) delivers both revisions from commit e55a759, with
-the timing views corrected (section 10); release 1.0 delivered the same
-layouts from commit eb7e0ce.
+both revisions (runs r07 to r15), within its 2% share. Release 1.2
+(``doc/release.rst``) delivers both revisions from commit 8d9d591, with
+the hold padding cut to the need (section 11); release 1.1 (commit
+e55a759) delivered the layouts of release 1.0 (commit eb7e0ce) with the
+timing views corrected (section 10).

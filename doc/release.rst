@@ -6,8 +6,134 @@
 Huchen-VRF releases
 =====================
 
-Release 1.1 is the current release. Release 1.0 follows it below as it
-was delivered.
+Release 1.2 is the current release. Releases 1.1 and 1.0 follow it
+below as they were delivered.
+
+Release 1.2
+===========
+
+Contents
+--------
+
+Release 1.2 is commit 8d9d591. It delivers new layouts of both
+revisions, built with the hold padding cut to what the ends need, with
+the same views as release 1.1 (integration notes, section 8). The RTL
+(frozen at 516f37a), the constraints, the outline, the pins, the macros
+and the clock tree's structure are those of release 1.1. All its
+figures come from run r15, one ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=10`` on a clean clone of that commit with an empty
+``build/``, followed by ``make handoff handoff-eco``
+(``runs/r15_release.rst``). The layouts are those of runs r13 and r14.
+
+What changed
+------------
+
+* Hold padding (finding C9). The route stage's hold repairs pad only the
+  ends under the 5 ps margin (run r11); before, the layout tool's
+  repair also padded ends that met it. The tree stage takes out, after
+  its repair, each hold cell whose worst path would still hold the
+  margin and 2 ps without it (``flow/hold_trim.tcl``, run r13): the
+  repair pads the worst end first, so that where ends share a start it
+  padded one end's branch and later the shared stem for the others.
+  Hold buffers fell from 3,904 to 1,710 in the base (4.52% to 2.42% of
+  cell area) and from 3,906 to 1,727 in the ECO revision, and setup
+  rose by 13 and 14 ps. The hold margin, the uncertainty, the port
+  budgets, the derates and every check are as before.
+* The sign-off runs' cores are one setting, ``SIGNOFF_JOBS``; the
+  figures do not depend on it.
+* A screen of a rule deck draw in progress (``scripts/deck_seed_screen.py``)
+  counts the windows it adds, so that draws are chosen for coverage.
+
+Verdicts
+--------
+
+============  ======================  ==================================
+Revision      Configuration           Verdict of run r15
+============  ======================  ==================================
+Base          ``huchen_vrf``          SIGNOFF PASS
+ECO           ``huchen_vrf_eco``      SIGNOFF PASS
+============  ======================  ==================================
+
+Both runs passed the release bars with nothing open, and the record
+check found the recorded figures of each within its bounds of runs r13
+and r14 (``runs/signoff.csv``), and every figure printed equals theirs.
+Both hand-off targets ended with exit code 0. The call of ``make
+signoff`` took 70 minutes 59 seconds and ``make handoff handoff-eco`` 5
+minutes 17 seconds.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          Base, 1.1       Base, 1.2       ECO, 1.1        ECO, 1.2
+                                (r10)           (r15)           (r10)           (r15)
+==============================  ==============  ==============  ==============  ==============
+Setup slack, SS                 +220.6 ps       +233.8 ps       +220.2 ps       +234.2 ps
+Hold slack, FF                  +7.6 ps         +4.6 ps         +0.9 ps         +2.7 ps
+                                (5 ps)          (5 ps)          (10 ps)         (10 ps)
+Worst transition, SS            134.4 ps        152.3 ps        98.9 ps         101.7 ps
+Hold buffers                    4.52%           2.42%           4.57%           2.46%
+Cell area                       6,073.6 um2     5,965.4 um2     6,128.9 um2     6,015.9 um2
+Signal wire                     512.4 mm        510.6 mm        513.7 mm        511.9 mm
+Power on the workload (TT)      68.754 mW       68.715 mW       68.835 mW       68.766 mW
+Cells moved by the ECO          --              --              377 (1.06%)     199 (0.60%)
+Static drop                     1.15%           1.15%           1.15%           1.15%
+==============================  ==============  ==============  ==============  ==============
+
+Closed
+------
+
+* C9, hold padding: the aim, each padded end over its margin by no more
+  than one step of the smallest hold cell at FF (24.6 ps) unless the
+  record gives the end and its reason, is met for 1,352 of the 1,390
+  padded ends of the base; the other 38 are given with their reasons
+  in ``runs/r13_signoff.rst``.
+* Every check of the sign-off command, the project's own checks and the
+  ECO checks pass on both revisions, and the timing views of both
+  revisions pass the hand-off check (C7) as in release 1.1.
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Reason
+     - Where
+   * - ``planned_size``
+     - The requirements ask for about 48,000 placed cells. The full
+       function at queue depth 12 holds 29,723 at placement and 33,258
+       routed, and no logic is added to reach a size. The locked limit
+       states the corrected planned size.
+     - ``tb/pending``
+   * - Rule deck coverage
+     - Each sign-off run judges 72 of the die's 357 windows. On
+       the release 1.2 layouts, 7 draws of the base (r13, the same as
+       r15's, and six seeds chosen by a screen) judged 206 windows
+       (57.7%) and 3 of the ECO revision 150 (42.0%), with no marker in
+       a judged rule; 151 and 207 windows have never been judged. The
+       command draws dense windows far more often than those over the
+       SRAM row, so nine in ten needs several dozen more draws.
+     - ``runs/r15_release.rst``
+   * - Test-mode reset (L2)
+     - In test mode a very short ``rst_n`` pulse can leave
+       STATUS.PENDING set; the one surviving mutant.
+     - ``doc/design_review.rst``
+   * - SRAM model
+     - The SRAM has a typical view only, so its timing, its power share
+       and the static drop are estimates.
+     - run records
+   * - Hold padding, remainder
+     - 38 padded ends stay more than a step over the margin: 20 meet it
+       on the route stage's extraction and read more in sign-off, 10
+       carry cells that the tree stage's estimate needed, 3 carry a
+       larger cell than their need, 3 carry route-stage cells laid
+       beside tree-stage ones (the route stage has no trim yet), and 2
+       sit on the bound.
+     - ``runs/r13_signoff.rst``
+   * - Timing views, feedthroughs
+     - The late arcs from the APB inputs to ``apb_pslverr`` are 130 to
+       175 ps pessimistic at SS; the check holds no feedthrough.
+     - integration notes, section 10
 
 Release 1.1
 ===========

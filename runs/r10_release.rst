@@ -108,26 +108,41 @@ wires), and merges the draws. Its output is ``runs/r10_deck_windows.txt``
 Revision    Draws                            Windows judged  Markers in
                                                              judged rules
 ==========  ===============================  ==============  ==============
-Base        r09 and r10 (one draw, the       212 of 357      0
-            same 72 windows), seeds 1 to 9   (59.4%)
-ECO         the same seeds                   212 of 357      0
-                                             (59.4%)
+Base        r09 (the same 72 windows as      259 of 357      0
+            r10), seeds 1 to 14, 19, 62,     (72.5%)
+            110 and 111
+ECO         r09, seeds 1 to 13               231 of 357      0
+                                             (64.7%)
 ==========  ===============================  ==============  ==============
 
-The deck took 615 to 2,351 s a draw (``-j 3`` to ``-j 8``, beside other
-runs). New windows per draw fell from 43 (seed 1) to 5 to 10 (seeds 7 to
-9): the command draws dense windows far more often than those over the
-SRAM row and the sparse corners, where 145 windows of each revision
-have never been judged (rows 4 to 12 above all). Nine in ten, 322
-windows, was not reached, and at the present rate needs several dozen
-more draws of each revision. The draws continue.
+The deck took 615 to 2,351 s a draw (``-j 2`` to ``-j 8``, beside other
+runs; each draw's time is in ``runs/r10_deck_windows.txt``). New
+windows per draw fell from 43 (seed 1) to 5 to 10 (seeds 7 to 9) and 4
+(seed 14): the command draws dense windows far more often than those
+over the SRAM row and the sparse corners, where 98 windows of the base
+and 126 of the ECO revision have never been judged (rows 4 to 12 above
+all). Nine in ten, 322 windows, is not reached.
+
+Since seeds 1 to 14 were drawn in order, later draws were chosen: a draw
+writes its 72 window cuts in about a minute and a half before the deck
+runs. 37 seeds (16 to 27, 61 to 72, 106 to 118) were started with
+``-j 1``, their cuts placed by ``scripts/deck_seed_screen.py`` once the
+first deck job had begun, and stopped; none of these stopped draws
+counts. A seed draws the same windows on every layout of this die (the
+base and ECO draws of seeds 5 and 13 share 71 of 72 places), so the
+screen of the base serves both revisions. The seed that added the most
+windows to a revision's union was then run to its end: seeds 62, 19,
+110 and 111 on the base added 5, 7, 6 and 5 windows (236 to 259). The
+ECO revision got no further draw of this layout, since release 1.2
+replaces it (``runs/r15_release.rst``).
 
 How far the count can be trusted: of the 1,584 window cuts read, 1,582
 were placed, 1,578 on the grid cell that holds most of their small
 shapes (25% to 91%, median 78%, of them), 4 on their second cell
 because another window of the same draw held the first, and 2 (one per
-revision, seed 3) not at all, so the union per revision is 212, or 213
-at most. A cut holds whole cells that touch its window and, over a
+revision, seed 3) not at all in the first 11 draws; with all draws the
+union is 259 of the base and 231 of the ECO revision, each with one more
+at most among the unplaced. A cut holds whole cells that touch its window and, over a
 memory bank, few shapes of its own, which is where a stray cell can
 outweigh the window's own shapes. The script was seen to fail on a
 missing or cut-short window cut, a missing marker database and a report

@@ -36,6 +36,8 @@ t13    04a4e8f  GDS, sign-off,       +206.6    0         +4.1      0         0  
                 trial (6)                                                                  section 2
 r13    cdf3b86  GDS, sign-off        +233.8    0         +4.6      0         0      5,965       r13_signoff.rst
 r14    cdf3b86  ECO, sign-off        +234.2    0         +2.7 (5)  0         0      6,016       r14_eco.rst
+r15    8d9d591  release, both        +233.8,   0         +4.6,     0         0      5,965,      r15_release.rst
+                revisions, views     +234.2              +2.7 (5)                   6,016
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

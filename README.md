@@ -10,22 +10,24 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of run r11 (the main line, with
-the hold padding cut): the SRAM row across
-the middle, the write side and control in the north band, the read side in
-the south band, and the refill bus over the channel between banks 3 and 4.
-`doc/layout_placed.png` shows the placed cells alone.
+The picture shows the routed base revision of run r13 (release 1.2):
+the SRAM row across the middle, the write side and control in the north
+band, the read side in the south band, and the refill bus over the
+channel between banks 3 and 4. `doc/layout_placed.png` shows the placed
+cells alone.
 
 ## Status
 
-This is release 1.1, commit e55a759. Both revisions were built from a
+This is release 1.2, commit 8d9d591. Both revisions were built from a
 clean clone of that commit by one `make signoff` under the sign-off
-command's release bars (run r10), and `make handoff handoff-eco` built
-and checked their views. Release 1.1 delivers the layouts of release 1.0
-(commit eb7e0ce, run r09) unchanged, with corrected timing views. The
-release note is `doc/release.rst`. Release 1.1 is rebuilt from commit
-e55a759; the main line since commit bc35e3a builds the layouts of runs
-r11 and r12 (hold padding, below), from which no release is built yet.
+command's release bars (run r15), and `make handoff handoff-eco` built
+and checked their views. Release 1.2 delivers new layouts of both
+revisions with the hold padding cut to what the ends need (finding C9,
+runs r13 and r14); the RTL, the constraints, the outline, the pins, the
+macros and the clock tree's structure are those of release 1.1. The
+release note is `doc/release.rst`; it keeps releases 1.1 (commit
+e55a759, run r10) and 1.0 (commit eb7e0ce, run r09) as they were
+delivered.
 
 The RTL is frozen at commit 516f37a, where the second plan review added
 read done pulses, one outstanding APB write, a two-flop view of the
@@ -35,37 +37,46 @@ from a report, a review or a failing test.
 
 Closed:
 
-* The base revision. Run r10 ends in SIGNOFF PASS under the release bars
+* The base revision. Run r15 ends in SIGNOFF PASS under the release bars
   in both modes at every corner, and the project's own checks pass on the
-  same layout. Every recorded figure equals that of run r07 on commit
-  67d3702. The scan chains follow the clock tree, `presetn` is bounded to
+  same layout. Every recorded figure equals that of run r13 on commit
+  cdf3b86. The scan chains follow the clock tree, `presetn` is bounded to
   the APB outputs (review finding L3), and the route stage times its own
   extraction (findings C1 to C6).
 * The ECO revision. The same call ran the scripted ECO (`flow/eco.tcl`) on
   the routed base database, which closes 10 ps of hold uncertainty and
   110 ps of transition. Its run ends in SIGNOFF PASS under the release
-  bars with the figures of run r08, and the project's ECO checks pass
+  bars with the figures of run r14, and the project's ECO checks pass
   (constraint figures, cell moves, equivalence with the base netlist,
   size targets and port skew).
-* Hand-off views (finding C7). The layout tool's model writer leaves the
-  full adders' CON to SN arcs out of the latest paths, which made setup
-  views up to 16.3 ps optimistic. `make handoff` now corrects each view
-  from the block's own timing and lists every corrected table beside
-  the views; `make handoff` and `make handoff-eco` end with exit code 0,
+* Hold padding (finding C9). The route stage pads only the ends under
+  its margin, and the tree stage takes out the hold cells that no end
+  needs after its repair, which pads the worst end first and so left
+  cells on one branch that a later cell on the shared stem made
+  surplus. Hold buffers fell from 3,904 (4.52% of cell area, release
+  1.1) to 1,710 (2.42%), setup rose from +220.6 to +233.8 ps, and 1,352
+  of the 1,390 padded ends sit within one step of the smallest hold cell
+  of the margin; the other 38 are listed with their reasons in
+  `runs/r13_signoff.rst`.
+* Hand-off views (finding C7). `make handoff` corrects each view from
+  the block's own timing and lists every corrected table beside the
+  views; `make handoff` and `make handoff-eco` end with exit code 0,
   every class port figure within 1 ps of the block and none optimistic
   (`doc/integration.rst` section 10, `runs/c7_timing_views.rst`).
 
 Open:
 
 * Rule deck coverage (finding C8). Each sign-off run judges 72 of the
-  die's 357 windows. Eleven draws of each revision
-  (the release run's and seeds 1 to 9) judged 212 of them (59.4%), with no
-  marker in a judged rule; the other 145 of each have never been judged
-  (`runs/r10_deck_windows.txt`). The command draws dense windows far more
-  often than those over the SRAM row, so nine in ten needs several dozen
-  more draws; they continue.
+  die's 357 windows, as the command draws them. On the layouts of
+  release 1.1, 19 draws of the base judged 259 windows (72.5%) and 14 of
+  the ECO revision 231 (64.7%). On the new layouts of release 1.2, 7
+  draws of the base judged 206 (57.7%) and 3 of the ECO revision 150
+  (42.0%). No judged rule has a marker in any draw. The
+  command draws dense windows far more often than those over the SRAM
+  row, so nine in ten windows needs several dozen more draws; they
+  continue (`runs/r15_release.rst`).
 * The requirements ask for about 48,000 placed cells. The full function
-  holds 29,723 at placement and 35,449 routed, and no logic is added to
+  holds 29,723 at placement and 33,258 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
   items. The locked cell limit now states the specification's corrected
   planned size of 29,000 placed cells (58,000, twice that).
@@ -73,48 +84,36 @@ Open:
   (its timing, power and the static drop) is an estimate.
 * A request can be lost in test mode after a very short core reset (L2,
   the one surviving mutant, `doc/design_review.rst` section 4).
-* Hold padding (finding C9, for release 1.2). In release 1.1 the route
-  stage pads the class input ports to 28 to 52 ps of hold slack at FF
-  against its 5 ps margin (3,904 hold buffers, 4.52% of cell area). The
-  main line now pads only the ends under the margin: runs r11 (base) and
-  r12 (ECO), on commit bc35e3a, end in SIGNOFF PASS with 1,936 hold
-  buffers (2.68%) in the base, and their figures are in
-  `runs/signoff.csv`. 103 of the 1,499 padded ends, all padded at the
-  tree stage, still sit more than one step of the smallest hold cell
-  over the margin (`runs/r11_signoff.rst`): the tree stage's own hold
-  repair keeps slack in hand as well, which is to be cut next. No release has been built
-  from these layouts yet (release run r13, and the rule deck's coverage
-  on them, are to come), so the views and figures of release 1.1 are
-  the delivered ones.
+* 38 padded ends stay more than one step of the smallest hold cell over
+  the margin (reasons in `runs/r13_signoff.rst`); the route stage's own
+  repair pads in the same order as the tree stage's, and no trim follows
+  it yet.
 
 ## Targets and results
 
-Base and ECO figures come from run r10 on commit e55a759, the release
-run of release 1.1, and equal those of runs r07 and r08 on commit
-67d3702 and of run r09 (release 1.0). `runs/signoff.csv` now holds the
-figures of runs r11 and r12 of the main line (hold padding, above),
-which `runs/r11_signoff.rst` and `runs/r12_eco.rst` set beside these.
-Run records are in `runs/`.
+Base and ECO figures come from run r15 on commit 8d9d591, the release
+run of release 1.2, and equal those of runs r13 and r14 on commit
+cdf3b86 (`runs/signoff.csv`). Run records are in `runs/`.
 
-| Target | Requirement | Base (r10) | ECO (r10) | State |
+| Target | Requirement | Base (r15) | ECO (r15) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +220.6 ps | setup slack +220.2 ps | met |
-| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +7.6 ps | hold slack +0.9 ps | met |
-| Max transition on signal nets | 160 ps (ECO: 110 ps) | 134.4 ps worst | 98.9 ps worst | met |
-| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 626 cells added, 820 resized, 377 moved (1.06%); proved equivalent to the base netlist | met |
-| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 13.7 ps of the mean | port registers within 13.8 ps of the mean | met |
-| APB reset to APB outputs | within one APB period | 424 ps of 5,500 ps inside the block | same | met |
+| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +233.8 ps | setup slack +234.2 ps | met |
+| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +4.6 ps | hold slack +2.7 ps | met |
+| Max transition on signal nets | 160 ps (ECO: 110 ps) | 152.3 ps worst | 101.7 ps worst | met |
+| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 629 cells added, 444 resized, 199 moved (0.60%); proved equivalent to the base netlist | met |
+| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 11.2 ps of the mean | port registers within 11.2 ps of the mean | met |
+| APB reset to APB outputs | within one APB period | 425 ps of 5,500 ps inside the block (route stage) | same | met |
 | Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | same RTL | met |
 | Read latency | at most 6 cycles | 5 cycles | same RTL | met |
 | Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | same RTL | met |
 | Die area | at most 35,400 um2 | 34,464 um2 | same outline | met |
-| Utilization | 50% | 51.5% placed, 53.1% routed | 53.3% routed | met |
+| Utilization | 50% | 51.5% placed, 52.8% routed | 52.9% routed | met |
 | Aspect ratio | about 1.2 | 1.200 | same outline | met |
-| SLVT share | at most 28% of cells | 2.6% | 2.4% | met |
-| Hold buffers | under 8% of cell area | 4.52% | 4.57% | met |
+| SLVT share | at most 28% of cells | 2.8% | 2.6% | met |
+| Hold buffers | under 8% of cell area | 2.42% | 2.46% | met |
 | Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.15% (estimate) | 1.15% (estimate) | met |
-| Power | not specified | 68.8 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
-| Placed cells | about 48,000 | 35,449 routed, 29,723 placed | 36,075 routed | open, see `tb/pending` |
+| Power | not specified | 68.7 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
+| Placed cells | about 48,000 | 33,258 routed, 29,723 placed | 33,887 routed | open, see `tb/pending` |
 
 ## Building
 
@@ -134,7 +133,8 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make handoff-check` | the views loaded as a parent loads them and held against the layout; `make handoff-check-selftest` shows each part failing on a bad view |
 | `make handoff-paths` | the written and corrected view's clock arcs and the block's paths, cell by cell, at the ports of finding C7 |
 | `make adder-arc-case` | a small netlist's setup and hold beside its written timing model, with and without the full adder's CON to SN arc |
-| `make deck-draw SEED=N` | one more draw of the rule deck on the base layout (`deck-draw-eco` on the ECO layout), each into its own folder |
+| `make deck-draw SEED=N` | one more draw of the rule deck on the base layout (`deck-draw-eco` on the ECO layout), each into its own folder; `scripts/deck_seed_screen.py` counts the windows that a started draw adds |
+| `make padded-ends` | every end that a hold cell pads, with its slack on the route stage's extraction; `scripts/port_hold_table.py` sets it beside a sign-off run's |
 | `make deck-windows` | the windows that the deck's draws judged, merged per revision; `make deck-windows-selftest` shows it failing on damaged draws |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
