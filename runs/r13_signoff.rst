@@ -167,9 +167,10 @@ not a committed script):
   extraction, 31 to 35 ps in sign-off), the ``head_valid`` inputs of
   three command queues, ``u_cmd_wx.head[17]`` and three SRAM data
   inputs.
-* 10 ends carry tree-stage cells that each needed on the tree stage's
-  placement estimate, within the 2 ps guard, and that the routed
-  layout reads a few picoseconds more: 9 SRAM data inputs
+* 10 ends carry tree-stage cells that the trim kept, since on the tree
+  stage's placement estimate the worst path through each would have
+  held less than the margin and the 2 ps guard without it; the routed
+  layout reads these ends a few picoseconds later: 9 SRAM data inputs
   (``u_sram7`` 5, ``u_sram1`` 2, ``u_sram0`` 1,
   ``u_sram6.u_ram/wd_in[119]``; 30.4 to 35.7 ps), each behind a single
   HB1xp67, the smallest cell, of 25.3 to 26.2 ps at that load, and

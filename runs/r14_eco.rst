@@ -13,7 +13,8 @@ cdf3b86, built it after the base sign-off, made the whole sign-off run
 with ``signoff/huchen_vrf_eco.toml`` and ran the project's ECO checks.
 The whole call, base and ECO, took 73 minutes 36 seconds (4,416 s,
 from the tree stage on; the floorplan and placement stages of the same
-commit had run just before), beside one rule deck draw at ``-j 3``. The
+commit had run just before), beside rule deck draws at ``-j 3`` and
+``-j 4``. The
 ECO script and its margins are those of runs r08 and r12.
 
 ==============================  ==============  ==============  ==============

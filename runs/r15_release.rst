@@ -114,4 +114,4 @@ seeds added 48, 31, 18, 15, 11 and 8 windows to the base in turn; the
 coverage of release 1.1 (72.5% and 64.7% of its two layouts) is not
 reached on these layouts, and nine in ten windows is reached on none.
 151 windows of the base and 207 of the ECO revision have never been
-judged; the draws continue on these layouts.
+judged, and further draws of these layouts are still to be run.

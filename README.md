@@ -73,8 +73,8 @@ Open:
   draws of the base judged 206 (57.7%) and 3 of the ECO revision 150
   (42.0%). No judged rule has a marker in any draw. The
   command draws dense windows far more often than those over the SRAM
-  row, so nine in ten windows needs several dozen more draws; they
-  continue (`runs/r15_release.rst`).
+  row, so nine in ten windows needs several dozen more draws of each
+  layout (`runs/r15_release.rst`).
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 33,258 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
