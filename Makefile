@@ -178,7 +178,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 ci: ci-function bench-probes bench-probes-selftest ci-flow place equivalence ci-early check-floorplan \
-    check-floorplan-selftest
+    check-floorplan-selftest deck-pick-map-selftest
 
 ci-function:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function
@@ -531,6 +531,41 @@ deck-windows-selftest:
 	    fi; \
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "deck-windows-selftest: PASS"; else echo "deck-windows-selftest: FAIL"; fi; \
+	  exit $$status
+
+# The draws pick windows unevenly. scripts/deck_screen.sh starts a draw,
+# reads the windows that it cuts and stops it before the deck runs, so
+# that seeds can be chosen for the windows that they add; deck-screen
+# appends a line per seed to $(DECK_WORK)/screen.txt. runs/deck_screen.txt
+# holds the screened seeds, and deck-pick-map prints how often each
+# window was picked. deck-pick-map-selftest holds the map to its bad
+# cases in tests/cases/deck_pick_map (each bad_*.txt must fail).
+DECK_PICK_CASES = tests/cases/deck_pick_map
+
+.PHONY: deck-screen deck-pick-map deck-pick-map-selftest
+deck-screen:
+	@test -n "$(SEEDS)" || { echo "deck-screen: give SEEDS=\"N ...\""; exit 1; }
+	@mkdir -p $(DECK_WORK)/screen
+	@for seed in $(SEEDS); do \
+	  scripts/deck_screen.sh signoff/huchen_vrf.toml $(DECK_WORK)/screen/seed$$seed $$seed \
+	    >> $(DECK_WORK)/screen.txt || { tail -n 1 $(DECK_WORK)/screen.txt; exit 1; }; \
+	  tail -n 1 $(DECK_WORK)/screen.txt; \
+	done
+
+deck-pick-map:
+	$(PYTHON_EXE) scripts/deck_pick_map.py --columns 21 --rows 17 runs/deck_screen.txt
+
+deck-pick-map-selftest:
+	@status=0; \
+	  for case in $(DECK_PICK_CASES)/bad_*.txt; do \
+	    if out=$$($(PYTHON_EXE) scripts/deck_pick_map.py --columns 3 --rows 3 $$case); then \
+	      echo "deck-pick-map-selftest: $$case passed"; status=1; \
+	    elif echo "$$out" | grep -q "^deck_pick_map: FAIL"; then echo "$$(basename $$case): $$out"; \
+	    else echo "deck-pick-map-selftest: $$case failed without a FAIL line"; status=1; fi; \
+	  done; \
+	  $(PYTHON_EXE) scripts/deck_pick_map.py --columns 3 --rows 3 $(DECK_PICK_CASES)/good.txt > /dev/null \
+	    || { echo "deck-pick-map-selftest: good.txt failed"; status=1; }; \
+	  if [ $$status -eq 0 ]; then echo "deck-pick-map-selftest: PASS"; else echo "deck-pick-map-selftest: FAIL"; fi; \
 	  exit $$status
 
 # ----------------------------------------------------------------------
