@@ -497,6 +497,7 @@ DECK_DRAWS       ?= $(SIGNOFF_DIR) $(sort $(wildcard $(BUILD)/drc_seed*))
 DECK_DRAWS_ECO   ?= $(BUILD)/eco/signoff $(sort $(wildcard $(BUILD)/eco/drc_seed*))
 DECK_WORK         = $(BUILD)/deck_windows
 DECK_JOBS        ?= 8
+DECK_READ_JOBS   ?= 1
 
 .PHONY: deck-draw deck-draw-eco deck-windows deck-windows-selftest
 deck-draw:
@@ -510,9 +511,9 @@ deck-draw-eco:
 
 deck-windows:
 	@mkdir -p $(DECK_WORK)
-	$(PYTHON_EXE) scripts/deck_windows.py --revision base --list $(DECK_WORK)/base.txt $(DECK_DRAWS) \
+	$(PYTHON_EXE) scripts/deck_windows.py --jobs $(DECK_READ_JOBS) --revision base --list $(DECK_WORK)/base.txt $(DECK_DRAWS) \
 	  > $(DECK_WORK)/base.rpt; status=$$?; cat $(DECK_WORK)/base.rpt; exit $$status
-	$(PYTHON_EXE) scripts/deck_windows.py --revision eco --list $(DECK_WORK)/eco.txt $(DECK_DRAWS_ECO) \
+	$(PYTHON_EXE) scripts/deck_windows.py --jobs $(DECK_READ_JOBS) --revision eco --list $(DECK_WORK)/eco.txt $(DECK_DRAWS_ECO) \
 	  > $(DECK_WORK)/eco.rpt; status=$$?; cat $(DECK_WORK)/eco.rpt; exit $$status
 
 # Each bad draw folder of tests/cases/deck_windows must stop the merge

@@ -33,13 +33,14 @@
 #     with no free grid cell that holds enough of them, is counted as
 #     unplaced, and the union is then given as a range.
 #
-# Usage: deck_windows.py --revision NAME DRAW_FOLDER... [--list FILE]
+# Usage: deck_windows.py --revision NAME DRAW_FOLDER... [--list FILE] [--jobs N]
 # where each DRAW_FOLDER is a sign-off run's output folder (it holds
 # report.json and drc/).
 
 import argparse
 import json
 import math
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -128,6 +129,14 @@ def read_draw(folder):
             "seconds": drc.get("seconds"), "die": die, "windows": windows}
 
 
+def read_draw_or_fault(folder):
+    """read_draw, with a fault returned as its text (for a pool of workers)."""
+    try:
+        return read_draw(Path(folder))
+    except Fault as error:
+        return str(error)
+
+
 def counts_of(centres, columns, rows, pitch_x, pitch_y, die):
     """Small shapes of a window cut by the grid cell that holds their centre."""
     counts = {}
@@ -168,10 +177,19 @@ def main():
     parser.add_argument("--revision", required=True, help="name of the layout, for the report")
     parser.add_argument("--list", help="file for the grid cells judged by each draw")
     parser.add_argument("draws", nargs="+", help="sign-off run folders, each with report.json and drc/")
+    parser.add_argument("--jobs", type=int, default=1, help="draws read side by side")
     arguments = parser.parse_args()
 
     try:
-        draws = [read_draw(Path(folder)) for folder in arguments.draws]
+        if arguments.jobs > 1:
+            with multiprocessing.Pool(arguments.jobs) as pool:
+                results = pool.map(read_draw_or_fault, arguments.draws)
+        else:
+            results = [read_draw_or_fault(folder) for folder in arguments.draws]
+        faults = [result for result in results if isinstance(result, str)]
+        if faults:
+            raise Fault(faults[0])
+        draws = results
         totals = {draw["total"] for draw in draws}
         dies = {draw["die"] for draw in draws}
         if len(totals) != 1 or len(dies) != 1:
