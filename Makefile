@@ -539,11 +539,13 @@ deck-windows-selftest:
 # that seeds can be chosen for the windows that they add; deck-screen
 # appends a line per seed to $(DECK_WORK)/screen.txt. runs/deck_screen.txt
 # holds the screened seeds, and deck-pick-map prints how often each
-# window was picked. deck-pick-map-selftest holds the map to its bad
-# cases in tests/cases/deck_pick_map (each bad_*.txt must fail).
+# window was picked, and deck-plan the seeds to draw next.
+# deck-pick-map-selftest holds both scripts to the cases in
+# tests/cases/deck_pick_map: each bad_*.txt must fail, and deck_plan must
+# fail on a target that the screened seeds cannot reach.
 DECK_PICK_CASES = tests/cases/deck_pick_map
 
-.PHONY: deck-screen deck-pick-map deck-pick-map-selftest
+.PHONY: deck-screen deck-pick-map deck-plan deck-pick-map-selftest
 deck-screen:
 	@test -n "$(SEEDS)" || { echo "deck-screen: give SEEDS=\"N ...\""; exit 1; }
 	@mkdir -p $(DECK_WORK)/screen
@@ -556,6 +558,13 @@ deck-screen:
 deck-pick-map:
 	$(PYTHON_EXE) scripts/deck_pick_map.py --columns 21 --rows 17 runs/deck_screen.txt
 
+# The fewest screened seeds that take a revision's judged windows to nine
+# in ten of 357, from the list that make deck-windows wrote (REV=base or
+# eco; DRAWN="N ..." for draws still running).
+deck-plan:
+	$(PYTHON_EXE) scripts/deck_plan.py --target 322 --list $(DECK_WORK)/$(or $(REV),base).txt \
+	  --drawn "$(DRAWN)" runs/deck_screen.txt
+
 deck-pick-map-selftest:
 	@status=0; \
 	  for case in $(DECK_PICK_CASES)/bad_*.txt; do \
@@ -566,6 +575,13 @@ deck-pick-map-selftest:
 	  done; \
 	  $(PYTHON_EXE) scripts/deck_pick_map.py --columns 3 --rows 3 $(DECK_PICK_CASES)/good.txt > /dev/null \
 	    || { echo "deck-pick-map-selftest: good.txt failed"; status=1; }; \
+	  for case in bad_unparsed.txt good.txt; do \
+	    if out=$$($(PYTHON_EXE) scripts/deck_plan.py --target 9 --list $(DECK_PICK_CASES)/list.txt \
+	        $(DECK_PICK_CASES)/$$case); then echo "deck-pick-map-selftest: deck_plan passed on $$case"; status=1; \
+	    else echo "deck_plan on $$case: $$(echo "$$out" | tail -n 1)"; fi; \
+	  done; \
+	  $(PYTHON_EXE) scripts/deck_plan.py --target 4 --list $(DECK_PICK_CASES)/list.txt $(DECK_PICK_CASES)/good.txt \
+	    > /dev/null || { echo "deck-pick-map-selftest: deck_plan failed on good.txt"; status=1; }; \
 	  if [ $$status -eq 0 ]; then echo "deck-pick-map-selftest: PASS"; else echo "deck-pick-map-selftest: FAIL"; fi; \
 	  exit $$status
 
