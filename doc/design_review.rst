@@ -486,10 +486,11 @@ off again as runs r07 and r08.
        more often than those over the SRAM row, so new windows come
        slowly (``runs/r10_release.rst``).
      - The drc check of each draw, 0 markers in judged rules.
-     - open; release 1.1 layouts 259 (base, 19 draws) and 231 (ECO, 14
-       draws) of 357 windows; release 1.2 layouts 206 (base, 7 draws)
-       and 150 (ECO, 3 draws), r15; draws chosen by a screen of their
-       window cuts since seed 14
+     - release 1.1 layouts closed: 323 (base, 39 draws) and 322 (ECO,
+       39 draws) of 357 windows, 0 markers (``runs/r10_release.rst``);
+       release 1.2 layouts open: 206 (base, 7 draws) and 150 (ECO, 3
+       draws), r15; draws chosen by a screen of their window cuts since
+       seed 14
    * - C9
      - Hold padding beyond the need. The route stage laid 1,780 to 1,970
        hold buffers in every layout since r07, also at ends that met

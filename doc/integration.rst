@@ -372,8 +372,8 @@ The open items of both revisions are listed below with their state.
      - Each sign-off run judges 72 of the die's 357 windows, as the
        command draws them. On the layouts of release 1.2, 7 draws of
        the base judged 206 windows (57.7%) and 3 of the ECO revision 150
-       (42.0%); on those of release 1.1, 19 and 14 draws judged 259
-       (72.5%) and 231 (64.7%). No judged rule has a marker
+       (42.0%); on those of release 1.1, 39 draws of each judged 323
+       (90.5%) and 322 (90.2%). No judged rule has a marker
        (``runs/r15_release.rst``, ``runs/r10_release.rst``). The
        command draws dense windows far more often than those over the
        SRAM row.

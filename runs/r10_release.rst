@@ -94,8 +94,8 @@ notes, section 10; no figure is optimistic.
 =================
 
 Each sign-off run judges a draw of 72 of the die's 357 windows
-(``--seed`` draws others). Further draws ran beside r10 and item 1 of
-the release work, each as ``signoff run CONFIG --only drc --seed N -j J
+(``--seed`` draws others). Further draws ran beside r10, item 1 of
+the release work and the work after release 1.2, each as ``signoff run CONFIG --only drc --seed N -j J
 --out FOLDER`` (``make deck-draw SEED=N``, ``deck-draw-eco``) on the
 release layouts of the r09 build, which r10 gave again to the byte in
 its DEF. ``scripts/deck_windows.py`` reads each draw's report and window
@@ -108,42 +108,61 @@ wires), and merges the draws. Its output is ``runs/r10_deck_windows.txt``
 Revision    Draws                            Windows judged  Markers in
                                                              judged rules
 ==========  ===============================  ==============  ==============
-Base        r09 (the same 72 windows as      259 of 357      0
-            r10), seeds 1 to 14, 19, 62,     (72.5%)
-            110 and 111
-ECO         r09, seeds 1 to 13               231 of 357      0
-                                             (64.7%)
+Base        r09 (the same 72 windows as      323 of 357      0
+            r10), seeds 1 to 14, 19, 20,     (90.5%)
+            33, 60, 62, 65, 74, 95, 100,
+            103, 106 to 111, 113, 115, 121,
+            124, 132, 135, 137, 151 (39)
+ECO         r09, seeds 1 to 13, 19, 33,      322 of 357      0
+            42, 48, 54, 60, 62, 65, 74, 90,  (90.2%)
+            100, 103, 106, 108, 110, 111,
+            115, 121, 124, 132, 136, 137,
+            146, 150, 151 (39)
 ==========  ===============================  ==============  ==============
 
-The deck took 615 to 2,351 s a draw (``-j 2`` to ``-j 8``, beside other
-runs; each draw's time is in ``runs/r10_deck_windows.txt``). New
-windows per draw fell from 43 (seed 1) to 5 to 10 (seeds 7 to 9) and 4
-(seed 14): the command draws dense windows far more often than those
-over the SRAM row and the sparse corners, where 98 windows of the base
-and 126 of the ECO revision have never been judged (rows 4 to 12 above
-all). Nine in ten, 322 windows, is not reached.
+Nine in ten windows (322) is reached on both layouts, with no marker in
+a judged rule of any draw. 34 windows of the base and 35 of the ECO
+revision have never been judged; their places are in
+``runs/r10_deck_windows.txt``, nearly all over the SRAM banks (rows 5
+to 11) and in the sparse corners. The deck took 615 to 3,018 s a draw
+(``-j 2`` to ``-j 8``, beside other runs; each draw's time is in that
+file). The draws from seed 20 on ran with ``-j 2``, six or seven side
+by side, at 2,520 to 3,020 s each.
 
-Since seeds 1 to 14 were drawn in order, later draws were chosen: a draw
-writes its 72 window cuts in about a minute and a half before the deck
-runs. 37 seeds (16 to 27, 61 to 72, 106 to 118) were started with
-``-j 1``, their cuts placed by ``scripts/deck_seed_screen.py`` once the
-first deck job had begun, and stopped; none of these stopped draws
-counts. A seed draws the same windows on every layout of this die (the
-base and ECO draws of seeds 5 and 13 share 71 of 72 places), so the
-screen of the base serves both revisions. The seed that added the most
-windows to a revision's union was then run to its end: seeds 62, 19,
-110 and 111 on the base added 5, 7, 6 and 5 windows (236 to 259). The
-ECO revision got no further draw of this layout, since release 1.2
-replaces it (``runs/r15_release.rst``).
+Why the windows come slowly. The command does not draw the windows
+evenly. ``runs/deck_screen.txt`` (generated) gives the windows that the
+draw of each of 153 screened seeds cuts, and ``make deck-pick-map``
+counts, for each window, the seeds whose draw picked it: the windows of
+the dense bands north and south of the SRAM row were picked by 40 to
+128 of the 153 draws, most of those over the eight SRAM banks and in the
+sparse north-east and south-west corners by 0 to 5, and 13 windows by
+none. A draw adds about 40 windows at first and 2 to 5 once the dense
+bands are judged; the "about eight further draws per revision" first
+estimated assumed an even draw.
 
-How far the count can be trusted: of the 1,584 window cuts read, 1,582
-were placed, 1,578 on the grid cell that holds most of their small
-shapes (25% to 91%, median 78%, of them), 4 on their second cell
-because another window of the same draw held the first, and 2 (one per
-revision, seed 3) not at all in the first 11 draws; with all draws the
-union is 259 of the base and 231 of the ECO revision, each with one more
-at most among the unplaced. A cut holds whole cells that touch its window and, over a
-memory bank, few shapes of its own, which is where a stray cell can
-outweigh the window's own shapes. The script was seen to fail on a
-missing or cut-short window cut, a missing marker database and a report
-without the windows note (``make deck-windows-selftest``).
+Choosing the draws. From seed 14 on the draws were chosen: a draw
+writes its 72 window cuts before its deck runs, so
+``scripts/deck_screen.sh`` (``make deck-screen``) starts it with ``-j 1``,
+places the cuts once the first deck job has begun and stops it (about
+four minutes of one core, against about 45 minutes of two cores for a
+whole draw). Of the 153 screened seeds, ``scripts/deck_plan.py`` (``make
+deck-plan``) gave the fewest whose windows take a revision's union to
+322, and the draws ran those seeds. Stopped screens count for nothing:
+the counts above come from the finished draws alone. On the base, each
+of the 38 seeds' finished draws was placed on the same 72 (or 71) grid
+cells as its screen line; on the ECO layout, 20 of 38 were, and 18 had
+one window (seed 3: two) on a neighbouring cell, the cut of a window
+over a memory bank with few shapes of its own. Base and ECO draws of
+the same seed share 69 to 72 places.
+
+How far the count can be trusted: of the 5,616 window cuts read
+(78 draws), all but 9 were placed, 15 of them on their second cell
+because another window of the same draw held the first; the unplaced
+ones (seeds 3, 74, 106 and 109) could add up to 5 windows to the base
+and 4 to the ECO count, which are given without them. Placed windows
+hold 25% to 91% (median 78%) of their small shapes in their grid cell.
+A cut holds whole cells that touch its window and, over a memory bank,
+few shapes of its own, which is where a stray cell can outweigh the
+window's own shapes. The script was seen to fail on a missing or
+cut-short window cut, a missing marker database and a report without
+the windows note (``make deck-windows-selftest``).

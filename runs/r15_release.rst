@@ -115,3 +115,11 @@ coverage of release 1.1 (72.5% and 64.7% of its two layouts) is not
 reached on these layouts, and nine in ten windows is reached on none.
 151 windows of the base and 207 of the ECO revision have never been
 judged, and further draws of these layouts are still to be run.
+
+No further draw of these layouts ran in the work after release 1.2,
+which took the release 1.1 layouts to nine in ten first
+(``runs/r10_release.rst``, section 3). With the 153 seeds screened there
+(``runs/deck_screen.txt``), ``make deck-plan`` on these layouts' lists
+gives 27 draws of the base (seeds 137, 134, 121, 93, 60, 54, 33, 100,
+124, 74, 20, 132, 111, 118, 106, 19, 80, 108, 65, 64, 150, 13, 88,
+148, 46, 8, 135) and 30 of the ECO revision to 322 windows.

@@ -63,18 +63,22 @@ Closed:
   views; `make handoff` and `make handoff-eco` end with exit code 0,
   every class port figure within 1 ps of the block and none optimistic
   (`doc/integration.rst` section 10, `runs/c7_timing_views.rst`).
+* Rule deck coverage of the release 1.1 layouts (finding C8, item 2 of
+  release 1.1). 39 draws of each revision judged 323 (base, 90.5%) and
+  322 (ECO, 90.2%) of the 357 windows, with no marker in a judged rule;
+  the draws from seed 14 on were chosen by a screen of their window cuts
+  (`runs/r10_release.rst` section 3; `runs/r10_deck_windows.txt`, merged
+  by the scripts of commit 65fd029).
 
 Open:
 
-* Rule deck coverage (finding C8). Each sign-off run judges 72 of the
-  die's 357 windows, as the command draws them. On the layouts of
-  release 1.1, 19 draws of the base judged 259 windows (72.5%) and 14 of
-  the ECO revision 231 (64.7%). On the new layouts of release 1.2, 7
-  draws of the base judged 206 (57.7%) and 3 of the ECO revision 150
-  (42.0%). No judged rule has a marker in any draw. The
-  command draws dense windows far more often than those over the SRAM
-  row, so nine in ten windows needs several dozen more draws of each
-  layout (`runs/r15_release.rst`).
+* Rule deck coverage of the release 1.2 layouts (finding C8). Each
+  sign-off run judges 72 of the die's 357 windows, as the command draws
+  them. On the new layouts of release 1.2, 7 draws of the base judged 206
+  (57.7%) and 3 of the ECO revision 150 (42.0%), with no marker in a
+  judged rule. The command draws the windows over the SRAM row rarely
+  (`make deck-pick-map`); `make deck-plan` gives 27 and 30 further
+  chosen draws to nine in ten (`runs/r15_release.rst`).
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 33,258 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
