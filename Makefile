@@ -178,7 +178,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 ci: ci-function bench-probes bench-probes-selftest ci-flow place equivalence ci-early check-floorplan \
-    check-floorplan-selftest deck-pick-map-selftest
+    check-floorplan-selftest deck-pick-map-selftest deck-windows-wrap-selftest
 
 ci-function:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function
@@ -532,6 +532,26 @@ deck-windows-selftest:
 	    fi; \
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "deck-windows-selftest: PASS"; else echo "deck-windows-selftest: FAIL"; fi; \
+	  exit $$status
+
+# scripts/deck_windows_wrap.py gives a merge report in the form of the
+# run records (runs/r15_deck_windows.txt). Each bad_*.rpt of
+# tests/cases/deck_windows_wrap must end it with exit code 1 and a FAIL
+# line, and good.rpt must pass.
+DECK_WRAP_CASES = tests/cases/deck_windows_wrap
+
+.PHONY: deck-windows-wrap-selftest
+deck-windows-wrap-selftest:
+	@status=0; \
+	  for case in $(DECK_WRAP_CASES)/bad_*.rpt; do \
+	    if out=$$($(PYTHON_EXE) scripts/deck_windows_wrap.py $$case); then \
+	      echo "deck-windows-wrap-selftest: $$case passed"; status=1; \
+	    elif echo "$$out" | grep -q "^deck_windows_wrap: FAIL"; then echo "$$(basename $$case): $$out"; \
+	    else echo "deck-windows-wrap-selftest: $$case failed without a FAIL line"; status=1; fi; \
+	  done; \
+	  $(PYTHON_EXE) scripts/deck_windows_wrap.py $(DECK_WRAP_CASES)/good.rpt > /dev/null \
+	    || { echo "deck-windows-wrap-selftest: good.rpt failed"; status=1; }; \
+	  if [ $$status -eq 0 ]; then echo "deck-windows-wrap-selftest: PASS"; else echo "deck-windows-wrap-selftest: FAIL"; fi; \
 	  exit $$status
 
 # The draws pick windows unevenly. scripts/deck_screen.sh starts a draw,
