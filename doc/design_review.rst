@@ -488,9 +488,10 @@ off again as runs r07 and r08.
      - The drc check of each draw, 0 markers in judged rules.
      - release 1.1 layouts closed: 323 (base, 39 draws) and 322 (ECO,
        39 draws) of 357 windows, 0 markers (``runs/r10_release.rst``);
-       release 1.2 layouts open: 206 (base, 7 draws) and 150 (ECO, 3
-       draws), r15; draws chosen by a screen of their window cuts since
-       seed 14
+       release 1.2 layouts closed after the release: 322 (base, 34
+       draws) and 325 (ECO, 35 draws), 0 markers (``runs/r15_release.rst``);
+       draws chosen by a screen of their window cuts since seed 14, and
+       on the release 1.2 layouts by their own cuts as written
    * - C9
      - Hold padding beyond the need. The route stage laid 1,780 to 1,970
        hold buffers in every layout since r07, also at ends that met

@@ -370,14 +370,14 @@ The open items of both revisions are listed below with their state.
      - estimate
    * - Rule deck
      - Each sign-off run judges 72 of the die's 357 windows, as the
-       command draws them. On the layouts of release 1.2, 7 draws of
-       the base judged 206 windows (57.7%) and 3 of the ECO revision 150
-       (42.0%); on those of release 1.1, 39 draws of each judged 323
+       command draws them. On the layouts of release 1.2, 34 draws of
+       the base judged 322 windows (90.2%) and 35 of the ECO revision
+       325 (91.0%); on those of release 1.1, 39 draws of each judged 323
        (90.5%) and 322 (90.2%). No judged rule has a marker
        (``runs/r15_release.rst``, ``runs/r10_release.rst``). The
        command draws dense windows far more often than those over the
-       SRAM row.
-     - partial (C8)
+       SRAM row, and a tenth of each die is still unjudged.
+     - closed (C8) at nine in ten, r10 and r15
    * - Test-mode reset (L2)
      - A very short ``rst_n`` pulse in test mode can leave
        STATUS.PENDING set.

@@ -106,13 +106,15 @@ Open
        states the corrected planned size.
      - ``tb/pending``
    * - Rule deck coverage
-     - Each sign-off run judges 72 of the die's 357 windows. On
-       the release 1.2 layouts, 7 draws of the base (r13, the same as
-       r15's, and six seeds chosen by a screen) judged 206 windows
-       (57.7%) and 3 of the ECO revision 150 (42.0%), with no marker in
-       a judged rule; 151 and 207 windows have never been judged. The
-       command draws dense windows far more often than those over the
-       SRAM row, so nine in ten needs several dozen more draws.
+     - Each sign-off run judges 72 of the die's 357 windows. At the
+       release, 7 draws of the base (r13, the same as r15's, and six
+       seeds chosen by a screen) judged 206 windows (57.7%) and 3 of
+       the ECO revision 150 (42.0%), with no marker in a judged rule.
+       Draws after the release took the base to 322 (90.2%, 34 draws,
+       on the r13 build) and the ECO revision to 325 (91.0%, 35 draws,
+       on the same layouts built again from commit 65df083), still with
+       no marker: nine in ten is reached on both since. The command
+       draws dense windows far more often than those over the SRAM row.
      - ``runs/r15_release.rst``
    * - Test-mode reset (L2)
      - In test mode a very short ``rst_n`` pulse can leave

@@ -11,7 +11,8 @@ an empty ``build/`` and signed both off under the sign-off command's
 release bars, in one call of ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=10``, then built and checked the hand-off views with
 ``make handoff handoff-eco`` on the same clone. Rule deck draws on the
-layouts of runs r13 and r14 ran beside it (section 3).
+layouts of runs r13 and r14 ran beside it and after the release
+(section 3).
 
 ==================================================  ======================
 Step                                                Wall time
@@ -86,40 +87,112 @@ clock-to-output of ``ex_rd1_data[4]`` at SS).
 
 Each sign-off run judges 72 of the die's 357 windows, and every sign-off
 run of these layouts (r13, r14, r15) draws the same default windows.
-Further draws ran beside r15 on the r13 and r14 build, whose DEF r15
-gave again to the byte, and whose GDS differs from r15's only in date
-fields (section 1), each as ``signoff run CONFIG --only drc --seed N
--j J --out FOLDER``. The seeds were chosen from the 37 screened for the
-release 1.1 layouts (``runs/r10_release.rst``, section 3): a seed draws
-the same windows on every layout of this die, so each next draw was the
-screened seed that added most to the revision's union.
-``scripts/deck_windows.py`` merged the draws (``runs/r15_deck_windows.txt``,
-generated, with every draw's time and every window never judged).
+Further draws ran each as ``signoff run CONFIG --only drc --seed N -j J
+--out FOLDER`` (``make deck-draw SEED=N``, ``deck-draw-eco``), in two
+parts:
+
+* On the r13 and r14 build, whose DEF r15 gave again to the byte and
+  whose GDS differs from r15's only in date fields (section 1): seven
+  draws of the base and three of the ECO revision beside r15, and the
+  base's other 27 and the ECO revision's next six in the work after
+  release 1.2. That machine was then replaced, and its build folder,
+  with every draw folder in it, went with it. The base's count below is
+  the merge made there (its report is kept in
+  ``runs/r15_deck_windows.txt``); the ECO revision's nine draws there
+  (r14's default draw and seeds 6, 110, 83, 76, 19, 79, 100 and 60)
+  had judged 230 windows (64.4%), with no marker.
+* On a build of both revisions made again on the new machine from
+  commit 65df083, with the same flow and thread counts: ``make final``,
+  a timing-only sign-off run of the base for the parasitics that the ECO
+  starts from (``signoff run signoff/huchen_vrf.toml --only timing -j 12
+  --out build/huchen_vrf/signoff_timing``, whose figures equal r13's:
+  setup +233.81 ps, hold +4.6 ps, 42,416 timed ends, 15 exceptions over
+  2,410 ends), and ``make eco SIGNOFF_DIR=build/huchen_vrf/signoff_timing``.
+  Every ECO draw counted here ran on this build: the default draw
+  (``signoff run signoff/huchen_vrf_eco.toml --only drc -j 2`` with no
+  seed, folder ``eco/drc_default``), the eight seeds drawn before, drawn
+  again, and 26 further seeds. On this build the ECO check of cell
+  moves gives the figures of r14 (629 cells added, 444 resized, 199
+  moved, 0.60%; ``make eco-moves``), and the nine draws made again
+  judged the same 230 windows as the nine before, no more and no fewer.
+  For comparing later builds, the sha256 of the final base DEF is
+  0b2721d37a110fbf7ec8640055598df68e0c990cb2f2fc2cf1db7a810db2c590 and
+  that of the ECO DEF
+  d8d5010dbb82b075f036e0ccbe301bbafd9b6bd86500b13be5d107452fb3d7e1.
+
+``scripts/deck_windows.py`` merged the draws of each revision and
+``scripts/deck_windows_wrap.py`` wrapped its report
+(``runs/r15_deck_windows.txt``, generated, with every draw's time and
+every window never judged).
 
 ==========  ===============================  ==============  ==============
 Revision    Draws                            Windows judged  Markers in
                                                              judged rules
 ==========  ===============================  ==============  ==============
-Base        r13 (the same 72 windows as      206 of 357      0
-            r15), seeds 6, 110, 112, 115,    (57.7%)
-            14 and 113
-ECO         r14, seeds 6 and 110             150 of 357      0
-                                             (42.0%)
+Base        r13 (the same 72 windows as      322 of 357      0
+            r15), seeds 6, 14, 30, 33, 46,   (90.2%)
+            54, 60, 64, 65, 71, 74, 80, 81,
+            83, 88, 93, 100, 106, 109, 110,
+            112, 113, 115, 118, 121, 124,
+            130, 132, 134, 137, 144, 148,
+            151 (34 draws)
+ECO         default draw (no seed, as in     325 of 357      0
+            every sign-off run), seeds 6,    (91.0%)
+            8, 13, 19, 33, 36, 40, 42, 45,
+            47, 48, 49, 54, 57, 60, 76, 79,
+            80, 83, 85, 97, 100, 103, 110,
+            111, 118, 121, 124, 131, 132,
+            134, 146, 150, 154 (35 draws)
 ==========  ===============================  ==============  ==============
 
-The draws took 1,303 to 2,241 s each (``-j 2`` to ``-j 12``, beside
-other runs). Each of the 1,008 window cuts was placed on its grid
-cell's first choice (52% to 91% of its small shapes, median 78%). The
-seeds added 48, 31, 18, 15, 11 and 8 windows to the base in turn; the
-coverage of release 1.1 (72.5% and 64.7% of its two layouts) is not
-reached on these layouts, and nine in ten windows is reached on none.
-151 windows of the base and 207 of the ECO revision have never been
-judged, and further draws of these layouts are still to be run.
+Nine in ten windows (322) is reached on both revisions, with no marker
+in a judged rule of any draw: 322 on the base and 325 on the ECO
+revision.
+35 windows of the base and 32 of the ECO revision have never been
+judged (``runs/r15_deck_windows.txt``). Of the base's 35, 22 lie in the
+rows of the SRAM banks (rows 5 to 11), 6 in the sparse south-west corner
+and 5 in the top three rows, as on the release 1.1 layouts; of the ECO
+revision's 32, 24 lie in rows 5 to 11, 4 in the top three rows and 4 in
+the south-west corner (columns 0 to 6, rows 0 to 4). The 27 base draws
+of the work after release 1.2 ran with ``-j 2``, five to seven side by
+side, at 2,563 to 2,971 s each, and the ECO draws on the new build with
+``-j 2``, seven side by side, at 2,331 to 2,897 s each.
 
-No further draw of these layouts ran in the work after release 1.2,
-which took the release 1.1 layouts to nine in ten first
-(``runs/r10_release.rst``, section 3). With the 153 seeds screened there
-(``runs/deck_screen.txt``), ``make deck-plan`` on these layouts' lists
-gives 27 draws of the base (seeds 137, 134, 121, 93, 60, 54, 33, 100,
-124, 74, 20, 132, 111, 118, 106, 19, 80, 108, 65, 64, 150, 13, 88,
-148, 46, 8, 135) and 30 of the ECO revision to 322 windows.
+How far the counts can be trusted: of the 2,448 window cuts of the base
+(34 draws), all but 4 were placed, 4 of them on their second cell; the
+unplaced ones (seeds 74, 106 and 109) could add up to 4 windows to the
+base's count, which is given without them. Of the ECO revision's 2,520
+window cuts (35 draws), all but 2 were placed, 4 of them on their second
+cell; the unplaced ones (seeds 13 and 97) could add up to 2 windows to
+its count, which is given without them.
+
+Choosing the draws. The seeds came from the 153 screened on the release
+1.1 base layout (``runs/deck_screen.txt``), by the method of ``make
+deck-plan``: before each draw, the fewest screened seeds that take the
+revision's union to 322 were planned again, counting the draws done and
+those running, and the lane drew the plan's seed with the largest gain.
+The screen lines belong to the release 1.1 layout, and on this one they
+are not exact: on the release 1.2 base, the cuts of 24 of the 27 seeds
+drawn after the release stood on one to four grid cells other than
+their screen line (3 equal, 13 one cell off, 7 two, 3 three, 1 four),
+and the six drawn beside r15 were one or two off; on the release 1.2 ECO
+revision, 18 of the 23 seeds planned from the screen lines stood one to
+three cells off (5 equal, 8 one cell off, 8 two, 2 three). The last
+three (45, 57 and 132) were chosen by a screen on the ECO layout itself
+(``scripts/deck_screen.sh`` with ``signoff/huchen_vrf_eco.toml``, 18
+seeds screened in all), and their draws cut exactly the windows that the
+screen had given. The sentence here before, that a seed draws the same
+windows on every layout of this die, was wrong: the command's choice
+follows the layout's shapes, and the hold padding of release 1.2 changed
+them. Each draw's own cuts were therefore placed as soon as they were written
+(``scripts/deck_seed_screen.py``) and taken into the next plans in place
+of the screen line. On the base, a draw whose cuts added more than one
+window less than planned was stopped, unless the plan still chose it
+(seed 134 was stopped once and drawn again); no ECO draw was stopped.
+The ECO draws on the new build were planned against the union of the
+nine earlier ECO draws, from the never-judged list of their merge, and
+the eight earlier seeds and the default draw were drawn again last, so that the
+count comes from draws of one build alone. The loops that ran the lanes
+and planned them are not part of the repository; every draw is
+repeatable from its seed, and the counts above come from the finished
+draws alone.

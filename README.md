@@ -69,16 +69,19 @@ Closed:
   the draws from seed 14 on were chosen by a screen of their window cuts
   (`runs/r10_release.rst` section 3; `runs/r10_deck_windows.txt`, merged
   by the scripts of commit 65fd029).
+* Rule deck coverage of the release 1.2 layouts (finding C8), after the
+  release. 34 draws of the base judged 322 of the 357 windows (90.2%) and
+  35 draws of the ECO revision 325 (91.0%), with no marker in a judged
+  rule (`runs/r15_release.rst` section 3; `runs/r15_deck_windows.txt`,
+  merged by `scripts/deck_windows.py` and wrapped by
+  `scripts/deck_windows_wrap.py` of commit 65df083). The base's draws ran
+  on the r13 build; every ECO draw counted ran on a build of both
+  revisions made again from commit 65df083 on a new machine, whose ECO
+  adds, resizes and moves as many cells as r14's, and on which the nine earlier ECO draws
+  judged the same 230 windows again.
 
 Open:
 
-* Rule deck coverage of the release 1.2 layouts (finding C8). Each
-  sign-off run judges 72 of the die's 357 windows, as the command draws
-  them. On the new layouts of release 1.2, 7 draws of the base judged 206
-  (57.7%) and 3 of the ECO revision 150 (42.0%), with no marker in a
-  judged rule. The command draws the windows over the SRAM row rarely
-  (`make deck-pick-map`); `make deck-plan` gives 27 and 30 further
-  chosen draws to nine in ten (`runs/r15_release.rst`).
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,723 at placement and 33,258 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
@@ -139,7 +142,7 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make adder-arc-case` | a small netlist's setup and hold beside its written timing model, with and without the full adder's CON to SN arc |
 | `make deck-draw SEED=N` | one more draw of the rule deck on the base layout (`deck-draw-eco` on the ECO layout), each into its own folder; `scripts/deck_seed_screen.py` counts the windows that a started draw adds |
 | `make padded-ends` | every end that a hold cell pads, with its slack on the route stage's extraction; `scripts/port_hold_table.py` sets it beside a sign-off run's |
-| `make deck-windows` | the windows that the deck's draws judged, merged per revision; `make deck-windows-selftest` shows it failing on damaged draws |
+| `make deck-windows` | the windows that the deck's draws judged, merged per revision; `make deck-windows-selftest` shows it failing on damaged draws; `scripts/deck_windows_wrap.py` wraps a merge report for the run records (`make deck-windows-wrap-selftest`) |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
@@ -151,7 +154,8 @@ RTL probes of the configuration bridge, the flow through detailed placement (whi
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the floorplan and scan target
-check with its self-test. `.ci/run` calls it.
+check with its self-test, and the self-tests of the scripts that plan the
+deck's draws and wrap their merge. `.ci/run` calls it.
 
 ## Tools
 
