@@ -65,7 +65,7 @@
       "+test=illegal",
       "+test=core_reset",
       "+test=apb_reset,apb_reset_edge,apb_reset_held",
-      "+test=reset_pulse,core_reset_apb",
+      "+test=reset_pulse,core_reset_apb,apb_then_core_reset",
       "+test=one_word,read_done",
       "+test=regmap,apb_pending"
     ]
