@@ -50,6 +50,10 @@ module vrf_apb (
   logic        core_ready;
   logic        ack_sync;
   logic        held_sync;
+  logic        held_valid;
+  logic        held_q;
+  logic        held_qq;
+  logic        held_lost;
   logic        outstanding;
 
   // ------------------------------------------------------------------
@@ -72,6 +76,14 @@ module vrf_apb (
     .rst_n (rst_n),
     .d     (cfg_held),
     .q     (held_sync)
+  );
+
+  // Rises together with the first held_sync that is not its reset value.
+  vrf_sync u_held_valid (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (held_valid)
   );
 
   // core_up falls without waiting for pclk, so every decision below reads
@@ -223,11 +235,28 @@ module vrf_apb (
     end
   end
 
+  // A write that only the core holds, as after an APB reset, is lost when
+  // a core reset clears the core's held flag. That flag is cleared within
+  // one clk cycle of the reset, so held_sync falls at most one pclk edge
+  // before core_ready does, and the fall is kept for two edges. held_q
+  // reads 0 until held_sync shows the core's own state.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      held_q  <= 1'b0;
+      held_qq <= 1'b0;
+    end else begin
+      held_q  <= held_sync & held_valid;
+      held_qq <= held_q;
+    end
+  end
+
+  assign held_lost = (held_q | held_qq) & ~held_sync & ~core_ready;
+
   // STATUS.DROPPED, set wins over the clear
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       dropped <= 1'b0;
-    end else if (abort && pending) begin
+    end else if ((abort && pending) || held_lost) begin
       dropped <= 1'b1;
     end else if (access && sel_status && apb_pwrite && apb_pwdata[1]) begin
       dropped <= 1'b0;
