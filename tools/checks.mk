@@ -168,3 +168,43 @@ bench-probes-selftest: bench-probes
 .PHONY: bench-probes-unprobed
 bench-probes-unprobed:
 	$(call run_probes,,$(PROBE_DIR)/selftest)
+
+# ---------------------------------------------------------------------------
+# Bridge reset phases
+# ---------------------------------------------------------------------------
+# The bench forces first synchronizer stages by name, so it runs on the RTL
+# alone. A run passes only with exit 0 and its verdict line.
+BRIDGE_DIR   ?= $(CHECKS_DIR)/bridge_reset
+BRIDGE_SIM   := timeout 600 poppy sim --top bridge_reset_tb --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
+BRIDGE_PATCH := tests/cases/bridge_reset/no_core_held_drop.patch
+
+.PHONY: bridge-reset bridge-reset-selftest
+
+bridge-reset:
+	@mkdir -p $(BRIDGE_DIR)
+	cat $(XPROP_RTL) > $(BRIDGE_DIR)/rtl_all.sv
+	$(call cell_models,$(BRIDGE_DIR)/rtl_all.sv,$(BRIDGE_DIR)/cells_rtl.v)
+	@$(BRIDGE_SIM) tb/bridge_reset_tb.sv tb/fakeram_256x128.sv $(BRIDGE_DIR)/cells_rtl.v $(XPROP_RTL) \
+	  > $(BRIDGE_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep -h '^bridge reset: ' $(BRIDGE_DIR)/rtl.log; \
+	  grep -h '^BRIDGE RESET \(PASS\|FAIL\)' $(BRIDGE_DIR)/rtl.log || echo "BRIDGE RESET FAIL: no verdict, exit $$status"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BRIDGE RESET PASS, ' $(BRIDGE_DIR)/rtl.log; then \
+	    grep -h '^BRIDGE RESET CHECK FAIL' $(BRIDGE_DIR)/rtl.log | head -n 20; echo "see $(BRIDGE_DIR)/rtl.log"; exit 1; fi
+
+# The patch takes out the drop of a write that only the core holds, and the
+# bench must fail on it.
+BRIDGE_CASE := $(BRIDGE_DIR)/selftest
+bridge-reset-selftest:
+	rm -rf $(BRIDGE_CASE)
+	mkdir -p $(BRIDGE_CASE)/rtl
+	cp $(XPROP_RTL) $(BRIDGE_CASE)/rtl/
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BRIDGE_CASE) -p1 < $(BRIDGE_PATCH)
+	cat $(BRIDGE_CASE)/rtl/*.sv > $(BRIDGE_CASE)/rtl_all.sv
+	$(call cell_models,$(BRIDGE_CASE)/rtl_all.sv,$(BRIDGE_CASE)/cells_rtl.v)
+	@$(BRIDGE_SIM) tb/bridge_reset_tb.sv tb/fakeram_256x128.sv $(BRIDGE_CASE)/cells_rtl.v $(BRIDGE_CASE)/rtl/*.sv \
+	  > $(BRIDGE_CASE)/sim.log 2>&1; \
+	  grep -h '^BRIDGE RESET \(PASS\|FAIL\)' $(BRIDGE_CASE)/sim.log || { echo "no verdict, see $(BRIDGE_CASE)/sim.log"; exit 1; }; \
+	  grep -q '^BRIDGE RESET FAIL: ' $(BRIDGE_CASE)/sim.log || { echo "bridge reset passed without the core-held drop"; exit 1; }
+	@grep -h '^BRIDGE RESET CHECK FAIL.*(held by the core after an APB reset.*STATUS reads .0. (CORE_RESET DROPPED PENDING), expected .1.$$' \
+	  $(BRIDGE_CASE)/sim.log | head -n 3 | grep . || { echo "bridge reset failed, but not on DROPPED"; exit 1; }
+	@echo "bridge reset fails without the core-held drop, as it must"
