@@ -178,7 +178,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 ci: ci-function bench-probes bench-probes-selftest ci-flow place equivalence ci-early check-floorplan \
-    check-floorplan-selftest deck-pick-map-selftest deck-windows-wrap-selftest
+    check-floorplan-selftest deck-pick-map-selftest deck-windows-wrap-selftest bridge-reset bridge-reset-selftest
 
 ci-function:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI_DIR)/function

@@ -143,6 +143,7 @@ All results are built by `make` from a clean checkout into `build/`.
 | `make deck-draw SEED=N` | one more draw of the rule deck on the base layout (`deck-draw-eco` on the ECO layout), each into its own folder; `scripts/deck_seed_screen.py` counts the windows that a started draw adds |
 | `make padded-ends` | every end that a hold cell pads, with its slack on the route stage's extraction; `scripts/port_hold_table.py` sets it beside a sign-off run's |
 | `make deck-windows` | the windows that the deck's draws judged, merged per revision; `make deck-windows-selftest` shows it failing on damaged draws; `scripts/deck_windows_wrap.py` wraps a merge report for the run records (`make deck-windows-wrap-selftest`) |
+| `make bridge-reset` | the bridge's STATUS.DROPPED and PENDING over 1,680 phases of the two resets, with either first synchronizer stage resolving late; `make bridge-reset-selftest` shows it failing on the RTL without the drop of a write that only the core holds |
 | `make equivalence` | equivalence of the scan-stitched placed netlist with the RTL |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make project-checks` | the project's own target checks |
@@ -155,7 +156,8 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the floorplan and scan target
 check with its self-test, and the self-tests of the scripts that plan the
-deck's draws and wrap their merge. `.ci/run` calls it.
+deck's draws and wrap their merge, and the bridge reset sweep with its
+self-test. `.ci/run` calls it.
 
 ## Tools
 
