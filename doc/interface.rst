@@ -42,6 +42,9 @@ scan_in        in     16     Scan chain inputs, chain 15 on ``pclk``
 scan_out       out    16     Scan chain outputs
 =============  =====  =====  ========================================================
 
+``pclk`` may stop between APB transfers. Core traffic does not need it,
+but a posted write may wait for it.
+
 2.2 Sequencer command channels
 ------------------------------
 
@@ -286,21 +289,26 @@ A core reset alone empties every command buffer, address generator,
 operand queue and write buffer, clears the ERROR register, and returns
 CTRL and the partition table to their defaults. Commands and words in
 flight are lost, and pending ``done`` pulses are not given. The contents
-of the banks are kept. The APB port and the refill bus keep running.
-While the core is in reset, APB accesses to core registers complete at
-once with ``apb_pslverr`` and have no effect. A posted write that has
-not been applied is discarded, and STATUS.DROPPED is set. The core acts
-only on APB requests made after its reset ends.
+of the banks are kept. The APB port and the refill bus keep running. While
+the core is in reset, APB accesses to core registers complete at once with
+``apb_pslverr`` and have no effect. A posted write that has not been
+applied is discarded, on whichever side of the bridge it is held, and
+STATUS.DROPPED is set. The core acts only on APB requests made after its
+reset ends.
 
 The APB side sees the core reset through a two-stage synchronizer on
-``pclk``, so STATUS.CORE_RESET and the error response follow ``rst_n`` by
-up to three ``pclk`` cycles. An access to a core register that starts
-inside that window completes as if it had started before the reset. A
-write is then posted and later discarded, with STATUS.DROPPED set. A read
-waits until the reset is seen and completes with ``apb_pslverr``. A write
-that is reported as discarded is never applied after the reset. The core
-may have applied it just before the reset, whose defaults then replace
-it, so software sees the same result in both cases.
+``pclk``, so STATUS.CORE_RESET and the error response follow the fall of
+``rst_n`` by up to three ``pclk`` cycles, and its rise by up to six. An
+access to a core register is decided on the flag as the APB side sees it
+when the access is taken. One taken before the APB side sees the reset
+completes as if the reset had not begun: a write is then posted and later
+discarded, with STATUS.DROPPED set, and a read waits until the reset is
+seen and completes with ``apb_pslverr``. A read that is waiting for the
+core when ``rst_n`` falls returns the value read before the reset or
+completes with ``apb_pslverr``. A write that is reported as discarded is
+never applied after the reset. The core may have applied it just before
+the reset, whose defaults then replace it, so software sees the same
+result in both cases.
 
 The ports may take a transfer from the third rising ``clk`` edge after
 ``rst_n`` rises. A command or word offered from the release onwards is
@@ -316,16 +324,20 @@ rising ``pclk`` edge after it rises, ``apb_pready`` is low, so no APB
 transfer completes. An APB reset alone returns the APB interface and its
 half of the bridge to idle and clears STATUS.DROPPED. Core traffic keeps
 running. A posted write that the core has already copied survives and is
-applied exactly once. One that the core has not copied is lost, so
-software that posted a write just before an APB reset reads the register
-back. STATUS.PENDING also shows a write held by the core, so after an APB
-reset it stays 1 until a surviving write has been applied.
+applied exactly once, unless a core reset discards it first. One that the
+core has not copied is lost, so software that posted a write just before
+an APB reset reads the register back. STATUS.PENDING also shows a write
+held by the core, so after an APB reset it stays 1 until a surviving write
+has been applied.
 
 The APB port may take a transfer from the third rising ``pclk`` edge
 after ``presetn`` rises. A STATUS read that ends at the third or fourth
 edge reads PENDING as 1, while the core's state crosses to ``pclk``, and
 an access to a core register waits for those two cycles before it is
-decided.
+decided. If the core is in reset, such an access instead completes at
+once with ``apb_pslverr``. A core reset that begins while ``presetn`` is
+low, or before the third rising ``pclk`` edge after ``presetn`` rises,
+may leave STATUS.DROPPED at 0 or 1.
 
 6.3 Defaults
 ------------
@@ -414,12 +426,14 @@ Bits    Name   Description
 ======================
 
 Writes to CTRL, ERROR and TABLE are posted, one at a time. The access
-phase ends in its first cycle, ``apb_pslverr`` low, and STATUS.PENDING
-rises. The write crosses to the core through a four-phase request and
-acknowledge handshake. The core applies it in the first cycle in which
-every command buffer and address generator is idle, and blocks command
-acceptance in that cycle only. STATUS.PENDING falls once the core has
-applied the write and the acknowledge has crossed back. Ports keep taking
+phase ends with ``apb_pslverr`` low, after the wait states given at the
+end of this section, and STATUS.PENDING rises. The write crosses to the
+core through a four-phase request and acknowledge handshake. The core
+applies it in the first cycle in which every command buffer and address
+generator is idle, and blocks command acceptance in that cycle only.
+STATUS.PENDING falls once the core has applied the write and the
+acknowledge has crossed back. On an otherwise idle block STATUS.PENDING
+falls within eight ``pclk`` cycles of the write. Ports keep taking
 commands while a write is pending, and those commands use the old table.
 Software that needs the new table at a known point stops issuing commands
 and polls STATUS.PENDING.
@@ -435,8 +449,9 @@ Reads of CTRL, ERROR and TABLE cross the same handshake. The access
 phase holds ``apb_pready`` low until the value returns, for at most
 eight wait states. A read returns the applied value. An access that
 follows a completed core-register transfer may take up to four more wait
-states while the handshake returns to idle. A refused access and a
-posted write end without a wait state.
+states while the handshake returns to idle. A refused access ends
+without a wait state, and a posted write does too unless it follows a
+completed core-register transfer.
 
 9 Test ports
 ============

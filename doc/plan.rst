@@ -68,7 +68,8 @@ uncertainty 5 ps on both clocks in every mode of the base revision. The
 two domains meet only in the configuration bridge and in the core-reset
 flag of section 2.3. Each crossing goes through a two-flop synchronizer
 behind ``vrf_sync``. The delay of every crossing, and from every
-asynchronous input, is bounded at one core period (1.25 ns).
+asynchronous input, is bounded at one core period (1.25 ns), except from
+``presetn`` to the APB outputs (section 8.2).
 
 2.2 Modes
 ---------
@@ -119,26 +120,34 @@ request and acknowledge handshake. The core side copies the held address
 and data into its own register when it sees the request, so that a reset
 of either side in mid-transfer never gives a partial or repeated table
 write. The held address and data are loaded one ``pclk`` cycle before the
-request rises, in flops without reset, so an APB reset at the request
-edge gives either the whole write or none. A ``pclk``-side flag is set
+request rises, in flops without reset, so an APB reset at the request edge
+gives either the whole write or none. A ``pclk``-side flag is set
 asynchronously by ``rst_n`` and cleared through a synchronizer after the
-core leaves reset. The APB logic reads the flag only through a second
-two-flop synchronizer, so that every decision sees one settled value.
-While the synchronized flag is set, APB accesses to core registers
-complete with ``apb_pslverr``, and a pending posted write is discarded
-and reported in STATUS. The core acts only on a request that rises after
-its own reset has ended. The flag stays set for at least two ``pclk``
-edges, so a transfer that starts on a stale view of it is either aborted
-before its request rises or sends a request that the core ignores. A
-short ``rst_n`` pulse during an APB write therefore cannot apply a write
-that the APB side has already reported as discarded.
+core leaves reset. The bridge loads its request from the raw flag, so that
+a transfer whose core reset has already begun sends no request. Every
+other decision of the APB logic reads the flag through a second two-flop
+synchronizer and so sees one settled value. While the synchronized flag is
+set, APB accesses to core registers complete with ``apb_pslverr``, and a
+pending posted write is discarded and reported in STATUS. The core acts
+only on a request that rises after its own reset has ended. The flag stays
+set for at least two ``pclk`` edges, so a transfer that starts on a stale
+view of it is either aborted before its request rises or sends a request
+that the core ignores. A short ``rst_n`` pulse during an APB write
+therefore cannot apply a write that the APB side has already reported as
+discarded.
 
 Only one write is outstanding. The core keeps a flag while it holds a
 copied write, and the APB side reads it through a synchronizer into
 STATUS.PENDING, so a write that survives an APB reset stays visible until
-it has been applied. Further accesses to core registers while PENDING is
-set are refused with ``apb_pslverr``, so the APB port never waits on core
-traffic.
+it has been applied. A core reset clears the flag. A fall of the
+synchronized flag while the APB side sees the core in reset, or one
+``pclk`` edge before it does, sets STATUS.DROPPED as a discard on the APB
+side does. The core clears the flag within one ``clk`` cycle of the reset,
+so this synchronizer falls at most one edge ahead of the core-reset
+flag's. The value that the synchronizer reads out of an APB reset is not
+counted as a held write. Further accesses to core registers while PENDING
+is set are refused with ``apb_pslverr``, so the APB port never waits on
+core traffic.
 
 3 Storage and addressing
 ========================
