@@ -93,6 +93,33 @@ proc order_sweep {net} {
 # scan_out port, through buffers and inverters only (repair may have put
 # either there; the path keeps its polarity): {iterm PIN} of the first
 # cell, or {bterm PORT} where the port hangs on the flop's output net.
+# A cell whose output also feeds logic stays with the old flop, and the
+# path is cut below it. Moving it took the old flop's functional loads
+# along to the new last flop in three chains of run r16. The third
+# element is 1 where the cells left behind invert, so that an inverter
+# must take their place.
+proc order_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Inverters from a cell down to the flop that drives it through buffers
+proc order_inversions {inst last} {
+  set count 0
+  for {set seen 0} {$inst ne $last && $seen < 16} {incr seen} {
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      incr count
+    }
+    set inst [[order_driver [[$inst findITerm A] getNet]] getInst]
+  }
+  return $count
+}
+
 proc order_tail {chain last} {
   set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -107,10 +134,14 @@ proc order_tail {chain last} {
     }
     set inst [$driver getInst]
     if {$inst eq $last} {
-      return $tail
+      return [list {*}$tail 0]
     }
     if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       error "scan_order: scan_out\[$chain\] is driven by [$inst getName], not by the chain's last flop through buffers"
+    }
+    if {[order_loads $net] > 1} {
+      incr ::order_shared_tails
+      return [list {*}$tail [expr {[order_inversions $inst $last] % 2}]]
     }
     set input [$inst findITerm A]
     set tail [list iterm $input]
@@ -397,6 +428,7 @@ if {$order_all_before ne $order_all_after} {
 # port stay as they are; every link between flops is made again from the
 # QN net of one flop to the SI pin of the next.
 set order_swept 0
+set ::order_shared_tails 0
 set order_heads {}
 set order_tails {}
 dict for {chain flops} $order_chains {
@@ -435,7 +467,16 @@ dict for {chain flops} $order_new {
       $output connect $net
     }
   }
-  lassign [dict get $order_tails $chain] tail_kind tail_pin
+  lassign [dict get $order_tails $chain] tail_kind tail_pin tail_flip
+  if {$tail_flip} {
+    set inverter [odb::dbInst_create $order_block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] \
+      "scan_out_inv_$chain"]
+    $inverter setLocation {*}[[lindex $flops end] getLocation]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $order_block "scan_out_inv_$chain"]
+    [$inverter findITerm Y] connect $net
+  }
   $tail_pin connect $net
   if {$tail_kind eq "iterm"} {
     set tail_buffer [$tail_pin getInst]
@@ -469,4 +510,5 @@ puts "scan_order: of those, into a later clock at $scan_order_corner $order_late
 puts [format "scan_order: distance between linked flops %.0f um before, %.0f um after" \
   [expr {double($order_span_before) / $order_dbu}] [expr {double($order_span_after) / $order_dbu}]]
 puts "scan_order: $order_swept buffers left without loads removed"
+puts "scan_order: $::order_shared_tails chain ends cut below a cell that also feeds logic"
 puts "scan_order: chains written to $scan_chain_out"
