@@ -455,6 +455,23 @@ class Netlist:
     def master(self, component):
         return self.design.components[component]["master"]
 
+    def trace_polarity(self, net, buffers, inverters):
+        """Follow a net back through buffers and inverters: the port reached, or None, and the inverters passed."""
+        inversions = 0
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None, inversions
+            component, pin = self.driver[net]
+            if component == "PIN":
+                return pin, inversions
+            master = self.master(component)
+            if re.match(inverters, master):
+                inversions += 1
+            elif not re.match(buffers, master):
+                return None, inversions
+            net = self.net(component, "A")
+        return None, inversions
+
     def trace_back(self, net, through):
         """Follow a net back through cells whose master matches through."""
         for _ in range(64):
@@ -580,11 +597,16 @@ def check_chains(design, library, chain_file, report):
                 + (f"; {'; '.join(first_stages[:3])}" if first_stages else "")
                 + (f"; {' '.join(synchronizers[:3])}" if synchronizers else ""))
 
+    # Setup repair may rebuffer the enable tree with a pair of inverters.
+    def enable_reached(flop):
+        source, inversions = netlist.trace_polarity(netlist.net(flop, "SE"), r"^(BUF|HB)", r"^INV")
+        return source == "scan_en" and inversions % 2 == 0
+
     se_pins = [flop for flop in scan_flops]
-    off_tree = [flop for flop in se_pins
-                if netlist.trace_back(netlist.net(flop, "SE"), [(r"^(BUF|HB)", "A")]) != "scan_en"]
+    off_tree = [flop for flop in se_pins if not enable_reached(flop)]
     report.item("scan enable", not off_tree,
-                f"{len(se_pins) - len(off_tree)} of {len(se_pins)} SE pins reach scan_en through buffers"
+                f"{len(se_pins) - len(off_tree)} of {len(se_pins)} SE pins reach scan_en through buffers "
+                "and an even number of inverters"
                 + (f"; not {' '.join(off_tree[:3])}" if off_tree else ""))
 
     if chain_file:

@@ -332,7 +332,7 @@ ROW ROW_324 asap7sc7p5t 2160 176040 N DO 3888 BY 1 STEP 54 0 ;
 ROW ROW_325 asap7sc7p5t 2160 176310 FS DO 3888 BY 1 STEP 54 0 ;
 ROW ROW_326 asap7sc7p5t 2160 176580 N DO 3888 BY 1 STEP 54 0 ;
 ROW ROW_327 asap7sc7p5t 2160 176850 FS DO 3888 BY 1 STEP 54 0 ;
-COMPONENTS 58 ;
+COMPONENTS 60 ;
     - u_sram0.u_ram fakeram_256x128 + FIXED ( 2160 45360 ) FN ;
     - u_sram1.u_ram fakeram_256x128 + FIXED ( 28890 45360 ) N ;
     - u_sram2.u_ram fakeram_256x128 + FIXED ( 45630 45360 ) FN ;
@@ -390,6 +390,8 @@ COMPONENTS 58 ;
     - u_unit15.data_q\[1\] SDFHx1_ASAP7_75t_L + PLACED ( 188160 2700 ) N ;
     - scan_out_buf_15 BUFx2_ASAP7_75t_L + PLACED ( 190160 3240 ) N ;
     - scan_en_buf_0_0 BUFx4f_ASAP7_75t_L + PLACED ( 102160 3780 ) N ;
+    - scan_en_inv_0 INVx1_ASAP7_75t_L + PLACED ( 106160 3780 ) N ;
+    - scan_en_inv_1 INVx1_ASAP7_75t_L + PLACED ( 108160 3780 ) N ;
     - u_apb_reset.stage1 DFFASRHQNx1_ASAP7_75t_L + PLACED ( 4160 4320 ) N ;
 END COMPONENTS
 PINS 46 ;
@@ -489,17 +491,18 @@ END PINS
 BLOCKAGES 1 ;
     - PLACEMENT RECT ( 89080 44280 ) ( 105084 130440 ) ;
 END BLOCKAGES
-NETS 68 ;
+NETS 70 ;
     - clk ( u_unit0.data_q\[0\] CLK ) ( u_unit0.data_q\[1\] CLK ) ( u_unit1.data_q\[0\] CLK ) ( u_unit1.data_q\[1\] CLK ) ( u_unit2.data_q\[0\] CLK ) ( u_unit2.data_q\[1\] CLK ) ( u_unit3.data_q\[0\] CLK ) ( u_unit3.data_q\[1\] CLK ) ( u_unit4.data_q\[0\] CLK ) ( u_unit4.data_q\[1\] CLK ) ( u_unit5.data_q\[0\] CLK ) ( u_unit5.data_q\[1\] CLK ) ( u_unit6.data_q\[0\] CLK ) ( u_unit6.data_q\[1\] CLK ) ( u_unit7.data_q\[0\] CLK ) ( u_unit7.data_q\[1\] CLK ) ( u_unit8.data_q\[0\] CLK ) ( u_unit8.data_q\[1\] CLK ) ( u_unit9.data_q\[0\] CLK ) ( u_unit9.data_q\[1\] CLK ) ( u_unit10.data_q\[0\] CLK ) ( u_unit10.data_q\[1\] CLK ) ( u_unit11.data_q\[0\] CLK ) ( u_unit11.data_q\[1\] CLK ) ( u_unit12.data_q\[0\] CLK ) ( u_unit12.data_q\[1\] CLK ) ( u_unit13.data_q\[0\] CLK ) ( u_unit13.data_q\[1\] CLK ) ( u_unit14.data_q\[0\] CLK ) ( u_unit14.data_q\[1\] CLK ) ( u_unit15.data_q\[0\] CLK ) ( PIN clk ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_unit0.data_q\[0\] SI ) + USE SIGNAL ;
     - chain_0_0 ( u_unit0.data_q\[0\] QN ) ( u_unit0.data_q\[1\] SI ) + USE SIGNAL ;
     - chain_0_1 ( u_unit0.data_q\[1\] QN ) ( scan_out_buf_0 A ) + USE SIGNAL ;
     - scan_out[0] ( scan_out_buf_0 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
-    - scan_en_0_0 ( u_unit0.data_q\[0\] SE ) ( u_unit0.data_q\[1\] SE ) ( u_unit1.data_q\[0\] SE ) ( u_unit1.data_q\[1\] SE ) ( u_unit2.data_q\[0\] SE ) ( u_unit2.data_q\[1\] SE ) ( u_unit3.data_q\[0\] SE ) ( u_unit3.data_q\[1\] SE ) ( u_unit4.data_q\[0\] SE ) ( u_unit4.data_q\[1\] SE ) ( u_unit5.data_q\[0\] SE ) ( u_unit5.data_q\[1\] SE ) ( u_unit6.data_q\[0\] SE ) ( u_unit6.data_q\[1\] SE ) ( u_unit7.data_q\[0\] SE ) ( u_unit7.data_q\[1\] SE ) ( u_unit8.data_q\[0\] SE ) ( u_unit8.data_q\[1\] SE ) ( u_unit9.data_q\[0\] SE ) ( u_unit9.data_q\[1\] SE ) ( u_unit10.data_q\[0\] SE ) ( u_unit10.data_q\[1\] SE ) ( u_unit11.data_q\[0\] SE ) ( u_unit11.data_q\[1\] SE ) ( u_unit12.data_q\[0\] SE ) ( u_unit12.data_q\[1\] SE ) ( u_unit13.data_q\[0\] SE ) ( u_unit13.data_q\[1\] SE ) ( u_unit14.data_q\[0\] SE ) ( u_unit14.data_q\[1\] SE ) ( u_unit15.data_q\[0\] SE ) ( u_unit15.data_q\[1\] SE ) ( scan_en_buf_0_0 Y ) + USE SIGNAL ;
+    - scan_en_1_0 ( u_unit0.data_q\[0\] SE ) ( u_unit0.data_q\[1\] SE ) ( scan_en_inv_1 Y ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_unit1.data_q\[0\] SI ) + USE SIGNAL ;
     - chain_1_0 ( u_unit1.data_q\[0\] QN ) ( u_unit1.data_q\[1\] SI ) + USE SIGNAL ;
     - chain_1_1 ( u_unit1.data_q\[1\] QN ) ( scan_out_buf_1 A ) + USE SIGNAL ;
     - scan_out[1] ( scan_out_buf_1 Y ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - scan_en_0_0 ( u_unit1.data_q\[0\] SE ) ( u_unit1.data_q\[1\] SE ) ( u_unit2.data_q\[0\] SE ) ( u_unit2.data_q\[1\] SE ) ( u_unit3.data_q\[0\] SE ) ( u_unit3.data_q\[1\] SE ) ( u_unit4.data_q\[0\] SE ) ( u_unit4.data_q\[1\] SE ) ( u_unit5.data_q\[0\] SE ) ( u_unit5.data_q\[1\] SE ) ( u_unit6.data_q\[0\] SE ) ( u_unit6.data_q\[1\] SE ) ( u_unit7.data_q\[0\] SE ) ( u_unit7.data_q\[1\] SE ) ( u_unit8.data_q\[0\] SE ) ( u_unit8.data_q\[1\] SE ) ( u_unit9.data_q\[0\] SE ) ( u_unit9.data_q\[1\] SE ) ( u_unit10.data_q\[0\] SE ) ( u_unit10.data_q\[1\] SE ) ( u_unit11.data_q\[0\] SE ) ( u_unit11.data_q\[1\] SE ) ( u_unit12.data_q\[0\] SE ) ( u_unit12.data_q\[1\] SE ) ( u_unit13.data_q\[0\] SE ) ( u_unit13.data_q\[1\] SE ) ( u_unit14.data_q\[0\] SE ) ( u_unit14.data_q\[1\] SE ) ( u_unit15.data_q\[0\] SE ) ( u_unit15.data_q\[1\] SE ) ( scan_en_buf_0_0 Y ) ( scan_en_inv_0 A ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_unit2.data_q\[0\] SI ) + USE SIGNAL ;
     - chain_2_0 ( u_unit2.data_q\[0\] QN ) ( u_unit2.data_q\[1\] SI ) + USE SIGNAL ;
     - chain_2_1 ( u_unit2.data_q\[1\] QN ) ( scan_out_buf_2 A ) + USE SIGNAL ;
@@ -558,5 +561,6 @@ NETS 68 ;
     - chain_15_1 ( u_unit15.data_q\[1\] QN ) ( scan_out_buf_15 A ) + USE SIGNAL ;
     - scan_out[15] ( scan_out_buf_15 Y ) ( PIN scan_out[15] ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( scan_en_buf_0_0 A ) + USE SIGNAL ;
+    - scan_en_inv_0 ( scan_en_inv_0 Y ) ( scan_en_inv_1 A ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -11,6 +11,8 @@ settings file gives the utilization that this nearly empty core has.
   bad_orientation.def  bank 5 mirrored
   bad_pin_edge.def     ex_rd0_valid on the north edge
   bad_chain_clock.def  a flop of chain 15 on clk
+  bad_scan_enable.def  chain 0's scan enable behind one inverter, where
+                       good.def has a pair
 """
 
 from pathlib import Path
@@ -82,6 +84,9 @@ def layout(bad=None):
         components.append(f"- scan_out_buf_{chain} BUFx2_ASAP7_75t_L + PLACED ( {units(core[0] + 8.0 + 12.0 * chain)} "
                           f"{units(core[1] + 4 * ROW_H)} ) N ;")
     components.append(f"- scan_en_buf_0_0 BUFx4f_ASAP7_75t_L + PLACED ( {units(core[0] + 100.0)} {units(core[1] + 6 * ROW_H)} ) N ;")
+    components.append(f"- scan_en_inv_0 INVx1_ASAP7_75t_L + PLACED ( {units(core[0] + 104.0)} {units(core[1] + 6 * ROW_H)} ) N ;")
+    if bad != "scan_enable":
+        components.append(f"- scan_en_inv_1 INVx1_ASAP7_75t_L + PLACED ( {units(core[0] + 106.0)} {units(core[1] + 6 * ROW_H)} ) N ;")
     components.append(f"- u_apb_reset.stage1 DFFASRHQNx1_ASAP7_75t_L + PLACED ( {units(core[0] + 2.0)} {units(core[1] + 8 * ROW_H)} ) N ;")
 
     def connect(net, *pins):
@@ -100,9 +105,14 @@ def layout(bad=None):
         connect(f"chain_{chain}_0", (first, "QN"), (second, "SI"))
         connect(f"chain_{chain}_1", (second, "QN"), (f"scan_out_buf_{chain}", "A"))
         connect(f"scan_out[{chain}]", (f"scan_out_buf_{chain}", "Y"), ("PIN", f"scan_out[{chain}]"))
-        connect("scan_en_0_0", (first, "SE"), (second, "SE"))
+        connect("scan_en_0_0" if chain else "scan_en_1_0", (first, "SE"), (second, "SE"))
     connect("scan_en", ("PIN", "scan_en"), ("scan_en_buf_0_0", "A"))
-    connect("scan_en_0_0", ("scan_en_buf_0_0", "Y"))
+    connect("scan_en_0_0", ("scan_en_buf_0_0", "Y"), ("scan_en_inv_0", "A"))
+    if bad == "scan_enable":
+        connect("scan_en_1_0", ("scan_en_inv_0", "Y"))
+    else:
+        connect("scan_en_inv_0", ("scan_en_inv_0", "Y"), ("scan_en_inv_1", "A"))
+        connect("scan_en_1_0", ("scan_en_inv_1", "Y"))
     connect("clk", ("PIN", "clk"))
     connect("pclk", ("PIN", "pclk"), ("u_apb_reset.stage1", "CLK"))
 
@@ -150,11 +160,11 @@ def main():
     good, chains = layout()
     (HERE / "good.def").write_text(good)
     (HERE / "scan_chains.txt").write_text(chains)
-    for case in ("orientation", "pin_edge", "chain_clock"):
+    for case in ("orientation", "pin_edge", "chain_clock", "scan_enable"):
         (HERE / f"bad_{case}.def").write_text(layout(case)[0])
 
     macro_area = 8 * SRAM_W * SRAM_H
-    cell_area = 32 * 1.35 * ROW_H + 16 * 0.324 * ROW_H + 0.432 * ROW_H + 1.08 * ROW_H
+    cell_area = 32 * 1.35 * ROW_H + 16 * 0.324 * ROW_H + 0.432 * ROW_H + 2 * 0.162 * ROW_H + 1.08 * ROW_H
     utilization = (macro_area + cell_area) / (CORE_W * CORE_H)
     (HERE / "settings.tcl").write_text(
         "# ======================================================================\n"
