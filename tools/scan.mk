@@ -54,7 +54,7 @@ check-floorplan-selftest:
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/good.def \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --chains $(FLOORPLAN_CASES)/scan_chains.txt
-	for case in orientation pin_edge chain_clock; do \
+	for case in orientation pin_edge chain_clock scan_enable; do \
 	  if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/bad_$$case.def \
 	      --settings $(FLOORPLAN_CASES)/settings.tcl --chains $(FLOORPLAN_CASES)/scan_chains.txt \
 	      > $(SCAN_DIR)/floorplan_$$case.log; then \
