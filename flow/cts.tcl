@@ -390,6 +390,20 @@ foreach row $lead_rows {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------
+# The chains were stitched by placement, before any leaf existed, and
+# each step between two leaves asked for hold buffers (run r05: scan
+# links were the largest class). They are ordered again now that every
+# flop has its leaf net. They are ordered ahead of the port registers,
+# because the first and last flop of each chain sit on the paths of its
+# scan ports: ordered after them, the new ends went unchecked and two
+# registers of u_issue2 ended 31 ps from the mean (run r17).
+set scan_chain_in  $results/scan_chains.txt
+set scan_chain_out $results/scan_chains_cts.txt
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------
 # Port budgets count from the mean arrival, so the registers on port
@@ -460,17 +474,6 @@ puts [format "cts: %d port registers, %d clock pins moved, worst %.1f ps from th
 if {$port_faults > 0} {
   error "cts: $port_faults port register arrivals over $port_skew_max ps from the mean"
 }
-
-# ----------------------------------------------------------------------
-# Scan chains by leaf
-# ----------------------------------------------------------------------
-# The chains were stitched by placement, before any leaf existed, and
-# each step between two leaves asked for hold buffers (run r05: scan
-# links were the largest class). They are ordered again now that every
-# flop has its leaf net.
-set scan_chain_in  $results/scan_chains.txt
-set scan_chain_out $results/scan_chains_cts.txt
-source flow/scan_order.tcl
 
 # ----------------------------------------------------------------------
 # Constraints behind the tree

@@ -474,7 +474,7 @@ dict for {chain flops} $order_new {
     $inverter setLocation {*}[[lindex $flops end] getLocation]
     $inverter setPlacementStatus PLACED
     [$inverter findITerm A] connect $net
-    set net [odb::dbNet_create $order_block "scan_out_inv_$chain"]
+    set net [odb::dbNet_create $order_block "scan_out_inverted_$chain"]
     [$inverter findITerm Y] connect $net
   }
   $tail_pin connect $net
