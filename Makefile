@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = flow/settings.tcl $(PNR_HOOKS) flow/floorplan.tcl flow/macros
 GPL_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/gpl.tcl $(wildcard flow/scan_stitch.tcl) $(CONSTRAINTS)
 PLACE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/place.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/settings.tcl $(PNR_HOOKS) flow/cts.tcl flow/hold_trim.tcl flow/scan_order.tcl $(CONSTRAINTS) /opt/signoff/sdc.tcl
-ROUTE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/route.tcl flow/port_hold.tcl $(CONSTRAINTS)
+ROUTE_INPUTS     = flow/settings.tcl $(PNR_HOOKS) flow/route.tcl flow/port_hold.tcl flow/hold_patch.tcl $(CONSTRAINTS)
 GDS_INPUTS       = flow/gds.py
 
 synth: $(NETLIST)

@@ -231,6 +231,20 @@ set drc_count [llength [regexp -all -inline -line {^violation type:} [read $drc_
 close $drc_report
 
 # ----------------------------------------------------------------------
+# Hold patch on the routed wires
+# ----------------------------------------------------------------------
+# Hold was repaired on global routes, and routed wires read otherwise: in
+# run r17 the port end u_cmd_rd2.tail[3] read -0.3 ps on this extraction
+# and -1.7 ps in sign-off. Ends under the patch margin are padded on the
+# extraction, the pads placed with every other cell locked, and the nets
+# that changed routed again.
+source flow/hold_patch.tcl
+set patch_count [hold_patch $hold_patch_margin $results/route_unpatched.spef $reports]
+if {$patch_count >= 0} {
+  set drc_count $patch_count
+}
+
+# ----------------------------------------------------------------------
 # Final checks and files
 # ----------------------------------------------------------------------
 check_placement

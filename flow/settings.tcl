@@ -111,6 +111,10 @@ set hold_margin      5
 # it (flow/hold_trim.tcl); the route stage repairs what the extraction
 # then finds under the margin.
 set hold_trim_guard  2
+# The route stage pads, on its extraction of the routed wires, the ends
+# still under this margin. It covers that extraction against sign-off's
+# (1.4 ps apart at the end that r17 missed) and the nets routed again.
+set hold_patch_margin 3
 set hold_cell_pattern HB*_ASAP7_75t_L
 set hold_area_max    0.08
 set port_buffer      BUFx4_ASAP7_75t_L
