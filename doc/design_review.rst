@@ -259,6 +259,26 @@ review. They are listed in the same way.
        ``route_func_presetn_apb.rpt``. Bench run ``test=apb_reset``.
      - passes, r07 (worst 424 ps against 5,500 ps at SS,
        ``apb_prdata[6]``)
+   * - L4
+     - Held write discarded without a report. A write posted while the
+       core is busy is copied by the core, an APB reset alone follows,
+       and a core reset then discards the write. STATUS read 100 in the
+       core reset and 000 after it, so software that polled PENDING and
+       then read DROPPED took the write for applied. DROPPED was set
+       only when the ``pclk`` side still held the write itself.
+     - medium
+     - The ``pclk`` side also sets DROPPED when the synchronized
+       held-write flag falls while it sees the core in reset, or one
+       ``pclk`` edge before it does. Two flops released with the APB
+       reset mark when that synchronizer stops reading its reset value,
+       so no drop is reported without a held write.
+     - Bench run ``test=apb_then_core_reset`` (four rounds at different
+       phases of both resets) and ``make bridge-reset`` (1,680 rounds
+       over the phases of ``rst_n``, with either first synchronizer
+       stage resolving one edge late). A variant that keeps only the
+       flag's value of two edges before also passes the sweep, so the
+       sweep does not tell the two samples apart.
+     - passes, bench at 7b0a474; fails at 516f37a
 
 5 Second review of the plan
 ===========================
@@ -518,3 +538,50 @@ off again as runs r07 and r08.
      - passes, r13 to r15 (1,710 hold buffers, 2.42%); 38 of 1,390
        padded ends stay more than one step of the smallest hold cell
        over the margin, each listed with its reason
+   * - C10
+     - Chain end moved with its logic. The tree stage stitches the
+       chains again and hands each chain's old ``scan_out`` path to the
+       new last flop. In the layout of the mended RTL (run r16) three
+       chains left placement through a synthesis inverter on the last
+       flop's output that also fed the flop's own enable mux and its
+       command buffer's head register, and the stage moved that
+       inverter. Six registers of ``u_cmd_rd1``, ``u_cmd_wl`` and
+       ``u_cmd_wx`` then differed from the RTL, and the workload failed
+       on the final netlist.
+     - high
+     - ``flow/scan_order.tcl`` moves only cells that serve the path to
+       the port alone and cuts the path below a cell that also feeds
+       logic. Where the cells left behind invert, an inverter takes
+       their place, so ``scan_out`` keeps the last flop's polarity.
+     - The equivalence, RTL and netlist bench checks of the sign-off
+       command, and the scan shift simulation of the routed netlist.
+     - passes, r18 (3 chain ends cut)
+   * - C11
+     - New chain ends off the mean clock arrival. The tree stage pulled
+       the port registers to the mean arrival before it ordered the
+       chains again, so the first and last flops of each new chain,
+       which sit on the scan ports' paths, went unchecked. In trial
+       t17 two registers of ``u_issue2`` on a gated subtree ended
+       31.4 ps from the mean against 30 ps.
+     - medium
+     - The chains are ordered first and the port registers after them.
+     - The project's port skew check on the final layout.
+     - passes, r18 (worst 17.2 ps)
+   * - C12
+     - Hold missed after routing. The route stage repairs hold on
+       global routes, and in trial t17 the port end
+       ``u_cmd_rd2.tail[3]`` read -0.3 ps on the route stage's own
+       extraction and -1.7 ps in sign-off at FF. The placement stage
+       had also rebuffered part of the scan enable tree with a pair of
+       inverters, which the project's floorplan check, following
+       buffers only, failed.
+     - medium
+     - After detailed routing the route stage pads the ends under
+       3 ps on its extraction with pads alone, legalized around the
+       routed cells, and routes the changed nets again
+       (``flow/hold_patch.tcl``). The floorplan check follows buffers
+       and inverters and passes an SE pin reached through an even
+       number of inverters, with a bad case of one inverter.
+     - The slack check of the sign-off command, and
+       ``make check-floorplan-selftest``.
+     - passes, r18 (4 ends padded with 3 cells)

@@ -571,7 +571,12 @@ buffers (run r05). In the tree's order 842 links cross leaves and 53
 buffers remain (run r07), for about 13 mm more link wire. The ``clk``
 chains hold 630 or 629 flops, which is 6.3 us per load at 100 MHz, and the
 ``pclk`` chain holds 37. Each chain keeps its scan ports, and no chain
-ends on the first stage of a synchronizer. Clock gates are held open in
+ends on the first stage of a synchronizer. The path from the old last
+flop to ``scan_out`` moves to the new last flop only as far as its cells
+serve the port alone, and an inverter takes the place of any inverting
+cell left behind. The chains are ordered before the port registers are
+brought to the mean clock arrival, since each chain's first and last
+flops sit on its scan ports' paths. Clock gates are held open in
 shift by their test enable. ``scan_en`` is distributed by a buffer
 tree.
 
@@ -768,7 +773,12 @@ shift   FF      hold         8.0         7.6             +0.4
 ======  ======  ===========  ==========  ==============  ==========
 
 Setup is read 8 to 15 ps low by the flow, so it needs no setup margin.
-FF hold is read 0.4 ps high, which the flow's 5 ps hold margin covers. The
+FF hold is read 0.4 ps high, which the flow's 5 ps hold margin covers.
+That margin is applied on global routes, and routed wires can read
+several ps less: the end that trial t17 missed read -0.3 ps on the
+extraction and -1.7 ps in sign-off. After detailed routing the route
+stage therefore pads the ends still under 3 ps on its extraction, with
+every routed cell kept in place. The
 worst transitions fall on different pins. Pin by pin at SS, over the
 7,549 pins above 80 ps outside the bus spans, sign-off reads a median 3%
 less than the flow and at most 12.7% more. The bus spans read 16%

@@ -38,6 +38,14 @@ r13    cdf3b86  GDS, sign-off        +233.8    0         +4.6      0         0  
 r14    cdf3b86  ECO, sign-off        +234.2    0         +2.7 (5)  0         0      6,016       r14_eco.rst
 r15    8d9d591  release, both        +233.8,   0         +4.6,     0         0      5,965,      r15_release.rst
                 revisions, views     +234.2              +2.7 (5)                   6,016
+r16    7b0a474  GDS, sign-off (7)    +272.1    0         +1.9      0         0      6,014       r16_signoff.rst
+t17a   f0ed24c  GDS, project         --        --        --        0         --     6,012       r16_signoff.rst
+                checks (8)                                                                 section 2
+t17b   3a4d937  GDS, sign-off to     --        --        -1.7      0         --     6,013       r16_signoff.rst
+                slack (9)                                                                  section 2
+r18    39cb8dd  GDS, sign-off        +271.4    0         +1.5      0         0      6,014       r16_signoff.rst
+                                                                                           section 3
+r19    39cb8dd  ECO, sign-off        +271.0    0         +0.5 (5)  0         0      6,056       r19_eco.rst
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:
@@ -51,6 +59,15 @@ Notes on the table:
    found none.
 5. Hold slack with the ECO revision's 10 ps uncertainty.
 6. A trial in a clone, base revision only, taken back (commit 18aa5d0).
+7. SIGNOFF FAIL: the final netlist was not equivalent to the RTL
+   (finding C10).
+8. Sign-off stopped on an unreadable netlist; the project's scan enable
+   and port skew checks failed (findings C11 and C12).
+9. Sign-off stopped after the slack check, which failed one hold end
+   (finding C12).
+
+The areas of t17a and t17b are the route stage's own, since neither
+sign-off run reached its figures.
 
 Slack from r03 on is the sign-off command's, on its own extraction.
 Area in r03 and r04 includes the clock tree and hold buffers.
