@@ -83,20 +83,20 @@ block's registers. The block's budgets hold only for a driver at least as
 strong as ``BUFx4_ASAP7_75t_L`` and a load of at most 10 fF on each pin.
 
 The clock figures of the base revision at each corner are given below,
-from the sign-off run r07 on its own extraction. The ECO revision keeps
-the tree, and its figures differ by under 0.5 ps (run r08).
+from the sign-off run r18 on its own extraction. The ECO revision keeps
+the tree, and its figures differ by under 0.5 ps (run r19).
 
 =========================================  ========  ========  ========
 Figure                                     SS        TT        FF
 =========================================  ========  ========  ========
-``clk`` mean insertion delay (ps)          304       226       182
-``pclk`` mean insertion delay (ps)         57        42        34
-Port registers, worst from the mean (ps)   12.4      13.1      13.7
+``clk`` mean insertion delay (ps)          299       223       180
+``pclk`` mean insertion delay (ps)         56        42        34
+Port registers, worst from the mean (ps)   18.1      13.9      11.7
 =========================================  ========  ========  ========
 
 The clock pins of the registers see at most 25 ps of slew at TT. Each
 SRAM clock is taken off the tree ahead of its bank's issue registers, by
-48 to 56 ps at SS and 25 to 38 ps at FF (route stage, run r07), so that
+48 to 54 ps at SS and 28 to 34 ps at FF (route stage, run r18), so that
 the SRAM's 50 ps hold is met without padding. The parent sees none of
 this at the pins. Its tree must deliver ``clk`` to the block's pin the
 insertion delay of the table earlier than to its own registers on the
@@ -223,31 +223,29 @@ registers, logic and clock tree are those of the base, which the sign-off
 command's frozen check confirms, and its netlist is proved equivalent to
 the base netlist. It closes a hold uncertainty of 10 ps in place of 5 ps
 and a maximum transition of 110 ps in place of 160 ps. The table gives
-the figures of release 1.2 (runs r13 and r14, which run r15 repeated
-under the release bars) beside those of release 1.1 (runs r07 and r08,
-repeated by r10).
+the figures of the layouts of the mended RTL (runs r18 and r19) beside
+those of release 1.2 (runs r13 and r14, which run r15 repeated under the
+release bars).
 
 ====================================  ==============  ==============  ==============  ==============
-Figure                                Base, 1.1       ECO, 1.1        Base, 1.2       ECO, 1.2
-                                      (r07)           (r08)           (r13)           (r14)
+Figure                                Base, 1.2       ECO, 1.2        Base, 1.3       ECO, 1.3
+                                      (r13)           (r14)           (r18)           (r19)
 ====================================  ==============  ==============  ==============  ==============
 Hold uncertainty                      5 ps            10 ps           5 ps            10 ps
-Hold slack, FF                        +7.6 ps         +0.9 ps         +4.6 ps         +2.7 ps
+Hold slack, FF                        +4.6 ps         +2.7 ps         +1.5 ps         +0.5 ps
 Max transition limit                  160 ps          110 ps          160 ps          110 ps
-Worst transition, SS                  134.4 ps        98.9 ps         152.3 ps        101.7 ps
-Setup slack, SS                       +220.6 ps       +220.2 ps       +233.8 ps       +234.2 ps
-Cells added / resized / moved         --              626 / 820 /     --              629 / 444 /
-                                                      377                             199
-  of the added, hold buffers          --              --              --              17
-Cells moved, share of placed cells    --              1.06%           --              0.60%
-Hold-buffer area                      4.52%           4.57%           2.42%           2.46%
-Static drop                           1.15%           1.15%           1.15%           1.15%
+Worst transition, SS                  152.3 ps        101.7 ps        127.5 ps        98.8 ps
+Setup slack, SS                       +233.8 ps       +234.2 ps       +271.4 ps       +271.0 ps
+Cells added / resized / moved         --              629 / 444 /     --              570 / 164 /
+                                                      199                             30
+Cells moved, share of placed cells    --              0.60%           --              0.09%
+Hold-buffer area                      2.42%           2.46%           1.96%           2.06%
+Static drop                           1.15%           1.15%           1.14%           1.14%
 ====================================  ==============  ==============  ==============  ==============
 
-In release 1.2 the base carries far fewer surplus hold cells (finding
-C9), so the ECO starts at -0.4 ps of hold at FF under its 10 ps (one
-end under 0 ps) and adds 17 hold buffers to reach it; its other 612
-added cells are buffers for the 110 ps transition limit.
+Most of the ECO's added cells are buffers for the 110 ps transition
+limit. Its hold margin is thin in release 1.3: sign-off reads +0.5 ps at
+one SRAM data input, a path through the SRAM's typical-only view.
 
 Its views are built and checked the same way (section 8), under
 ``build/handoff/eco/``. Its constraint files are
@@ -303,32 +301,34 @@ read between load points (under 1 ps each), 29 figures 0.01 ps
 optimistic by rounding, and 3 tables pessimistic beyond every block path
 (``apb_pslverr`` by 195 and 209 ps, the hold of ``seq_rd2_valid`` by
 5.55 ps). On the layouts of release 1.2 (run r15) it shifted 113, 125
-and 132 tables of the base views and 113, 121 and 133 of the ECO views.
+and 132 tables of the base views and 113, 121 and 133 of the ECO views,
+and on those of runs r18 and r19 105, 121 and 122, and 113, 122 and 116.
 
 After the correction, every figure of the 2,033 class ports (seq_, ex_,
 ld_, bus_, apb_) at SS, TT and FF agrees with the block within 1 ps in
 both revisions, and none is optimistic. The largest remaining
-differences, view less block, from the check of run r15 (release 1.2;
-positive is pessimistic for setup, hold and the latest clock-to-output;
-the earliest clock-to-output is listed as the block less the view):
+differences, view less block, from the checks of ``make handoff`` and
+``make handoff-eco`` on the layouts of runs r18 and r19 (positive is
+pessimistic for setup, hold and the latest clock-to-output; the earliest
+clock-to-output is listed as the block less the view):
 
 ======  ==========================  ==========================  ==========================
 Class   SS (base / ECO)             TT (base / ECO)             FF (base / ECO)
 ======  ==========================  ==========================  ==========================
-seq\_   +0.60 / +0.60, c2o max      +0.75 / +0.76, c2o max      +0.49 / +0.50, c2o max
-ex\_    +0.88 / +0.88, c2o min      +0.62 / +0.62, c2o min      +0.49 / +0.49, c2o max
-ld\_    +0.45 / +0.45, c2o max      +0.46 / +0.45, c2o max      +0.49 / +0.50, c2o max
-bus\_   +0.59 / +0.58, c2o max      +0.59 / +0.59, c2o max      +0.47 / +0.47, c2o max
-apb\_   +0.79 / +0.64, c2o max      +0.48 / +0.39, c2o max      +0.29 / +0.29, c2o max
+seq\_   +0.84 / +0.84, c2o max      +0.51 / +0.52, c2o max      +0.87 / +0.94, hold
+ex\_    +0.95 / +0.96, c2o max      +0.50 / +0.51, c2o max      +0.57 / +0.55, c2o max
+ld\_    +0.84 / +0.84, c2o max      +0.21 / +0.21, c2o max      +0.34 / +0.34, c2o max
+bus\_   +0.86 / +0.87, c2o max      +0.43 / +0.42, c2o max      +0.46 / +0.46, c2o max
+apb\_   +0.35 / +0.36, c2o max      +0.38 / +0.37, c2o max      +0.25 / +0.25, c2o max
 ======  ==========================  ==========================  ==========================
 
 Every figure is in ps and on the pessimistic side, and the check, which
 fails on any optimistic figure, passed for both revisions. Hold figures
-agree within 0.01 ps; setup figures within 0.01 ps except the ``seq_``
-valid inputs (up to +0.43 ps, ``seq_rd2_valid`` at SS) and
-``apb_pwdata`` (up to +0.33 ps at SS), and the clock-to-output
-figures differ by what the tables give between their load points at
-10 fF.
+agree within 0.01 ps except the ``seq_`` valid inputs at FF (up to
++0.94 ps, ``seq_rd1_valid``); setup figures within 0.01 ps except the
+``seq_`` valid inputs (up to +0.43 ps, ``seq_wx_valid`` at SS) and
+``apb_pwdata`` (up to +0.30 ps at SS), and the clock-to-output figures
+differ by what the tables give between their load points at 10 fF.
 
 ``make handoff`` and ``make handoff-eco`` end with exit code 0, and the
 parent needs to add nothing to the views' setup. Not corrected, since
@@ -356,7 +356,7 @@ The open items of both revisions are listed below with their state.
      - State
    * - Size
      - The requirements ask for about 48,000 placed cells. The block
-       holds 29,723 placed and 35,449 routed, and no logic is added.
+       holds 29,348 placed and 32,954 routed, and no logic is added.
      - open, in ``tb/pending``
    * - Timing views
      - Corrected from the block's own timing since release 1.1; every
@@ -376,8 +376,11 @@ The open items of both revisions are listed below with their state.
        (90.5%) and 322 (90.2%). No judged rule has a marker
        (``runs/r15_release.rst``, ``runs/r10_release.rst``). The
        command draws dense windows far more often than those over the
-       SRAM row, and a tenth of each die is still unjudged.
-     - closed (C8) at nine in ten, r10 and r15
+       SRAM row, and a tenth of each die is still unjudged. The
+       layouts of runs r18 and r19 are new, and their draws are not yet
+       counted.
+     - closed (C8) at nine in ten for releases 1.1 and 1.2; open for
+       1.3
    * - Test-mode reset (L2)
      - A very short ``rst_n`` pulse in test mode can leave
        STATUS.PENDING set.
@@ -385,12 +388,18 @@ The open items of both revisions are listed below with their state.
    * - Port-path padding
      - Since release 1.2 the route stage pads only the ends under its
        margin and the tree stage takes out the hold cells that no end
-       needs: 1,710 hold buffers (2.42% of cell area) in the base and
-       1,727 (2.46%) in the ECO revision, against 3,904 and 3,906 in
-       release 1.1. 38 of the base's 1,390 padded ends stay more than one
-       step of the smallest hold cell (24.6 ps) over the 5 ps margin, at
-       up to 38.5 ps of hold slack at FF (``runs/r13_signoff.rst``).
-     - closed (C9), r13 to r15; 38 ends listed
+       needs: 1,366 hold buffers (1.96% of cell area) in the base and
+       1,457 (2.06%) in the ECO revision of release 1.3, against 3,904
+       and 3,906 in release 1.1. 9 of the base's 1,137 padded ends stay
+       more than one step of the smallest hold cell (24.6 ps) over the
+       5 ps margin, at up to 33.2 ps of hold slack at FF
+       (``runs/r18_port_hold.txt``).
+     - closed (C9), r13 to r18; 9 ends listed
+   * - Hold margin
+     - The hold slack left is +1.5 ps in the base and +0.5 ps in the ECO
+       revision at FF. Both meet their uncertainty, and neither leaves
+       room for a parent's own hold derate beyond it.
+     - met, thin
 
 12 Delivery notes
 =================
@@ -402,9 +411,11 @@ extraction otherwise, so the views are built after ``make signoff``.
 The timing views hold the clock tree without its 5% derate, and are
 exact only with propagated clocks at the parent. The pin order of
 section 2 and the drop split of section 7 hold until the parent asks for
-a change. The block's measured static drop is 1.15% of the supply in
-both revisions (runs r07 to r15), within its 2% share. Release 1.2
-(``doc/release.rst``) delivers both revisions from commit 8d9d591, with
-the hold padding cut to the need (section 11); release 1.1 (commit
+a change. The block's measured static drop is 1.14% of the supply in
+both revisions (runs r18 and r19), within its 2% share. Release 1.3
+(``doc/release.rst``) delivers both revisions laid out again on the
+mended bridge RTL (STATUS.DROPPED, finding L4); release 1.2 (commit
+8d9d591) delivered them with the hold padding cut to the need
+(section 11); release 1.1 (commit
 e55a759) delivered the layouts of release 1.0 (commit eb7e0ce) with the
 timing views corrected (section 10).

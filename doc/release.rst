@@ -6,8 +6,121 @@
 Huchen-VRF releases
 =====================
 
-Release 1.2 is the current release. Releases 1.1 and 1.0 follow it
-below as they were delivered.
+Release 1.3 is the current release. Releases 1.2, 1.1 and 1.0 follow
+it below as they were delivered.
+
+Release 1.3
+===========
+
+Contents
+--------
+
+Release 1.3 is the commit that its release run names (section 3 of
+``runs/r20_release.rst``). It delivers both revisions laid out again
+on the mended bridge RTL, frozen at 7b0a474, with the same views as
+release 1.2 (integration notes, section 8). The constraints, the
+outline, the pins and the macros are those of release 1.2; the tree
+and route stages changed as listed below. Its figures come from runs
+r18 and r19 (``runs/r16_signoff.rst``, ``runs/r19_eco.rst``), and its
+release run repeats them from a clean clone (``runs/r20_release.rst``).
+
+What changed
+------------
+
+* STATUS.DROPPED (finding L4). A posted write that the core had copied
+  survived an APB reset, and a later core reset discarded it without
+  setting DROPPED. The APB side now also sets DROPPED when the core's
+  held-write flag falls as it sees the core in reset, or one ``pclk``
+  edge before. Software that polls PENDING and then reads DROPPED learns
+  of every discarded write.
+* Interface specification, sections 2.1, 6.1, 6.2 and 8: the release of
+  a core reset as the APB side sees it (up to six ``pclk`` cycles), when
+  an access near a core reset is decided, a read waiting as ``rst_n``
+  falls, both resets at once, the wait states of a posted write, how
+  soon PENDING falls, and stopping ``pclk``.
+* Tree stage (findings C10 and C11). A chain end is cut below a cell
+  that also feeds logic, with an inverter where the cells left behind
+  invert, and the chains are ordered before the port registers are
+  brought to the mean clock arrival.
+* Route stage (finding C12). After detailed routing it pads, on its own
+  extraction, the ends still under 3 ps, keeping every routed cell in
+  place.
+* The floorplan check passes an SE pin reached through an even number of
+  inverters.
+
+Verdicts
+--------
+
+============  ======================  ==================================
+Revision      Configuration           Verdict of runs r18 and r19
+============  ======================  ==================================
+Base          ``huchen_vrf``          SIGNOFF PASS
+ECO           ``huchen_vrf_eco``      SIGNOFF PASS
+============  ======================  ==================================
+
+Both hand-off targets ended with exit code 0 on these layouts.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          Base, 1.2       Base, 1.3       ECO, 1.2        ECO, 1.3
+                                (r15)           (r18)           (r15)           (r19)
+==============================  ==============  ==============  ==============  ==============
+Setup slack, SS                 +233.8 ps       +271.4 ps       +234.2 ps       +271.0 ps
+Hold slack, FF                  +4.6 ps         +1.5 ps         +2.7 ps         +0.5 ps
+                                (5 ps)          (5 ps)          (10 ps)         (10 ps)
+Worst transition, SS            152.3 ps        127.5 ps        101.7 ps        98.8 ps
+Hold buffers                    2.42%           1.96%           2.46%           2.06%
+Cell area                       5,965.4 um2     6,013.5 um2     6,015.9 um2     6,055.5 um2
+Signal wire                     510.6 mm        512.7 mm        511.9 mm        513.1 mm
+Power on the workload (TT)      68.715 mW       69.104 mW       68.766 mW       69.121 mW
+Cells moved by the ECO          --              --              199 (0.60%)     30 (0.09%)
+Static drop                     1.15%           1.14%           1.15%           1.14%
+==============================  ==============  ==============  ==============  ==============
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Reason
+     - Where
+   * - ``planned_size``
+     - The requirements ask for about 48,000 placed cells. The full
+       function holds 29,348 at placement and 32,954 routed, and no
+       logic is added to reach a size. The locked limit states the
+       corrected planned size.
+     - ``tb/pending``
+   * - Rule deck coverage
+     - Each sign-off run judges 72 of the die's 357 windows. Draws on
+       the release 1.3 layouts are under way and not yet counted.
+     - ``runs/r20_release.rst``
+   * - Hold margin
+     - +1.5 ps in the base and +0.5 ps in the ECO revision, both met;
+       the route stage's patch and the ECO pad to 3 ps on the flow's
+       extraction.
+     - ``runs/r16_signoff.rst``, ``runs/r19_eco.rst``
+   * - Bridge reset sweep
+     - A variant that keeps only the held-write flag's sample of two
+       edges before also passes the sweep.
+     - ``doc/design_review.rst`` (L4)
+   * - Test-mode reset (L2)
+     - In test mode a very short ``rst_n`` pulse can leave
+       STATUS.PENDING set; the one surviving mutant.
+     - ``doc/design_review.rst``
+   * - SRAM model
+     - The SRAM has a typical view only, so its timing, its power share
+       and the static drop are estimates.
+     - run records
+   * - Hold padding, remainder
+     - 9 padded ends of the base stay more than a step over the margin;
+       8 lie within it on the route stage's extraction.
+     - ``runs/r18_port_hold.txt``
+   * - Timing views, feedthroughs
+     - The late arcs from the APB inputs to ``apb_pslverr`` are
+       pessimistic at SS; the check holds no feedthrough.
+     - integration notes, section 10
 
 Release 1.2
 ===========

@@ -10,7 +10,7 @@ in ASAP7 at 800 MHz on the slow corner.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed base revision of run r13 (release 1.2):
+The picture shows the routed base revision of run r18 (release 1.3):
 the SRAM row across the middle, the write side and control in the north
 band, the read side in the south band, and the refill bus over the
 channel between banks 3 and 4. `doc/layout_placed.png` shows the placed
@@ -18,109 +18,93 @@ cells alone.
 
 ## Status
 
-This is release 1.2, commit 8d9d591. Both revisions were built from a
-clean clone of that commit by one `make signoff` under the sign-off
-command's release bars (run r15), and `make handoff handoff-eco` built
-and checked their views. Release 1.2 delivers new layouts of both
-revisions with the hold padding cut to what the ends need (finding C9,
-runs r13 and r14); the RTL, the constraints, the outline, the pins, the
-macros and the clock tree's structure are those of release 1.1. The
-release note is `doc/release.rst`; it keeps releases 1.1 (commit
-e55a759, run r10) and 1.0 (commit eb7e0ce, run r09) as they were
-delivered.
+Release 1.3 is being made: both revisions are signed off on the mended
+RTL (runs r18 and r19, commit 39cb8dd), and its release run on a clean
+clone is still to come. The release note is `doc/release.rst`; it keeps
+releases 1.2 (commit 8d9d591, run r15), 1.1 (commit e55a759, run r10)
+and 1.0 (commit eb7e0ce, run r09) as they were delivered.
 
-The RTL is frozen at commit 516f37a, where the second plan review added
-read done pulses, one outstanding APB write, a two-flop view of the
-core-reset flag and a STATUS.PENDING that follows the core's held write
-(cases S1 to S5 in `doc/design_review.rst`). A later change needs a reason
+The RTL is frozen at commit 7b0a474, where STATUS.DROPPED also reports a
+posted write that only the core holds when a core reset discards it
+(finding L4 in `doc/design_review.rst`). A later change needs a reason
 from a report, a review or a failing test.
 
 Closed:
 
-* The base revision. Run r15 ends in SIGNOFF PASS under the release bars
-  in both modes at every corner, and the project's own checks pass on the
-  same layout. Every recorded figure equals that of run r13 on commit
-  cdf3b86. The scan chains follow the clock tree, `presetn` is bounded to
-  the APB outputs (review finding L3), and the route stage times its own
-  extraction (findings C1 to C6).
-* The ECO revision. The same call ran the scripted ECO (`flow/eco.tcl`) on
-  the routed base database, which closes 10 ps of hold uncertainty and
-  110 ps of transition. Its run ends in SIGNOFF PASS under the release
-  bars with the figures of run r14, and the project's ECO checks pass
-  (constraint figures, cell moves, equivalence with the base netlist,
-  size targets and port skew).
-* Hold padding (finding C9). The route stage pads only the ends under
-  its margin, and the tree stage takes out the hold cells that no end
-  needs after its repair, which pads the worst end first and so left
-  cells on one branch that a later cell on the shared stem made
-  surplus. Hold buffers fell from 3,904 (4.52% of cell area, release
-  1.1) to 1,710 (2.42%), setup rose from +220.6 to +233.8 ps, and 1,352
-  of the 1,390 padded ends sit within one step of the smallest hold cell
-  of the margin; the other 38 are listed with their reasons in
-  `runs/r13_signoff.rst`.
-* Hand-off views (finding C7). `make handoff` corrects each view from
-  the block's own timing and lists every corrected table beside the
-  views; `make handoff` and `make handoff-eco` end with exit code 0,
-  every class port figure within 1 ps of the block and none optimistic
-  (`doc/integration.rst` section 10, `runs/c7_timing_views.rst`).
-* Rule deck coverage of the release 1.1 layouts (finding C8, item 2 of
-  release 1.1). 39 draws of each revision judged 323 (base, 90.5%) and
-  322 (ECO, 90.2%) of the 357 windows, with no marker in a judged rule;
-  the draws from seed 14 on were chosen by a screen of their window cuts
-  (`runs/r10_release.rst` section 3; `runs/r10_deck_windows.txt`, merged
-  by the scripts of commit 65fd029).
-* Rule deck coverage of the release 1.2 layouts (finding C8), after the
-  release. 34 draws of the base judged 322 of the 357 windows (90.2%) and
-  35 draws of the ECO revision 325 (91.0%), with no marker in a judged
-  rule (`runs/r15_release.rst` section 3; `runs/r15_deck_windows.txt`,
-  merged by `scripts/deck_windows.py` and wrapped by
-  `scripts/deck_windows_wrap.py` of commit 65df083). The base's draws ran
-  on the r13 build; every ECO draw counted ran on a build of both
-  revisions made again from commit 65df083 on a new machine, whose ECO
-  adds, resizes and moves as many cells as r14's, and on which the nine earlier ECO draws
-  judged the same 230 windows again.
+* The base revision. Run r18 ends in SIGNOFF PASS in both modes at every
+  corner, and the project's own checks pass on the same layout. The
+  layout of the mended RTL brought out three faults of the flow, each
+  fixed and recorded: the tree stage's chain order moved a cell shared
+  with logic (C10), left the new chain ends unchecked against the mean
+  clock arrival (C11), and the route stage missed one hold end after
+  routing, which a hold patch on its extraction now pads (C12,
+  `runs/r16_signoff.rst`).
+* The ECO revision. The scripted ECO (`flow/eco.tcl`) on the routed base
+  database closes 10 ps of hold uncertainty and 110 ps of transition.
+  Run r19 ends in SIGNOFF PASS, and the project's ECO checks pass
+  (constraint figures, 30 cells moved, equivalence with the base netlist,
+  size targets and port skew; `runs/r19_eco.rst`).
+* STATUS.DROPPED for a write held by the core (finding L4). The locked
+  bench's `apb_then_core_reset` fails on the RTL of 516f37a and passes
+  from 7b0a474, and `make bridge-reset` sweeps 1,680 phases of both
+  resets with either synchronizer's first stage resolving late.
+* Hand-off views (finding C7). `make handoff` and `make handoff-eco` end
+  with exit code 0 on the r18 and r19 layouts, every class port figure
+  within 1 ps of the block and none optimistic (`doc/integration.rst`
+  section 10).
+* Hold padding (finding C9). 1,366 hold buffers (1.96% of cell area) in
+  the base; 1,128 of its 1,137 padded ends sit within one step of the
+  smallest hold cell over the margin, and the other 9 are listed in
+  `runs/r18_port_hold.txt` (`runs/r16_signoff.rst` section 3).
+* Rule deck coverage of the release 1.2 layouts (finding C8): 322 (base)
+  and 325 (ECO) of the 357 windows, 0 markers (`runs/r15_release.rst`).
 
 Open:
 
+* Rule deck coverage of the r18 and r19 layouts. Each sign-off run
+  judges 72 of the 357 windows; further draws on these layouts are under
+  way and not yet counted.
 * The requirements ask for about 48,000 placed cells. The full function
-  holds 29,723 at placement and 33,258 routed, and no logic is added to
+  holds 29,348 at placement and 32,954 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
-  items. The locked cell limit now states the specification's corrected
+  items. The locked cell limit states the specification's corrected
   planned size of 29,000 placed cells (58,000, twice that).
 * The SRAM model has a typical view only, so every figure that rests on it
   (its timing, power and the static drop) is an estimate.
 * A request can be lost in test mode after a very short core reset (L2,
   the one surviving mutant, `doc/design_review.rst` section 4).
-* 38 padded ends stay more than one step of the smallest hold cell over
-  the margin (reasons in `runs/r13_signoff.rst`); the route stage's own
-  repair pads in the same order as the tree stage's, and no trim follows
-  it yet.
+* The hold slack left is small: +1.5 ps in the base (5 ps uncertainty)
+  and +0.5 ps in the ECO revision (10 ps), both met. The route stage's
+  patch and the ECO pad to 3 ps on the flow's extraction, which sign-off
+  reads up to 2.7 ps lower.
+* The bridge reset sweep does not tell the held-write flag's sample of
+  one edge before from that of two edges before: a variant with the
+  second alone also passes (finding L4).
 
 ## Targets and results
 
-Base and ECO figures come from run r15 on commit 8d9d591, the release
-run of release 1.2, and equal those of runs r13 and r14 on commit
-cdf3b86 (`runs/signoff.csv`). Run records are in `runs/`.
+Base and ECO figures come from runs r18 and r19 on commit 39cb8dd
+(`runs/signoff.csv`). Run records are in `runs/`.
 
-| Target | Requirement | Base (r15) | ECO (r15) | State |
+| Target | Requirement | Base (r18) | ECO (r19) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +233.8 ps | setup slack +234.2 ps | met |
-| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +4.6 ps | hold slack +2.7 ps | met |
-| Max transition on signal nets | 160 ps (ECO: 110 ps) | 152.3 ps worst | 101.7 ps worst | met |
-| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 629 cells added, 444 resized, 199 moved (0.60%); proved equivalent to the base netlist | met |
-| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 11.2 ps of the mean | port registers within 11.2 ps of the mean | met |
-| APB reset to APB outputs | within one APB period | 425 ps of 5,500 ps inside the block (route stage) | same | met |
+| Core clock at SS | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup slack +271.4 ps | setup slack +271.0 ps | met |
+| Hold at FF | 5 ps uncertainty (ECO: 10 ps) | hold slack +1.5 ps | hold slack +0.5 ps | met |
+| Max transition on signal nets | 160 ps (ECO: 110 ps) | 127.5 ps worst | 98.8 ps worst | met |
+| ECO changes | buffers only, at most 2% of cells moved, equivalent | | 570 cells added, 164 resized, 30 moved (0.09%); proved equivalent to the base netlist | met |
+| Port budgets | seq/ex 500 ps, ld 680 ps in, bus 625 ps, APB 4.5 ns | port registers within 18.1 ps of the mean | port registers within 18.1 ps of the mean | met |
+| APB reset to APB outputs | within one APB period | 398 ps of 5,500 ps inside the block (route stage) | same | met |
 | Sustained read rate | at least 0.9 word per read port per cycle | 1.000 (0.800 at depth 4) | same RTL | met |
 | Read latency | at most 6 cycles | 5 cycles | same RTL | met |
 | Bus latency | exactly 2 cycles | 2 cycles, checked every cycle | same RTL | met |
 | Die area | at most 35,400 um2 | 34,464 um2 | same outline | met |
-| Utilization | 50% | 51.5% placed, 52.8% routed | 52.9% routed | met |
+| Utilization | 50% | 51.6% placed, 52.9% routed | 53.0% routed | met |
 | Aspect ratio | about 1.2 | 1.200 | same outline | met |
-| SLVT share | at most 28% of cells | 2.8% | 2.6% | met |
-| Hold buffers | under 8% of cell area | 2.42% | 2.46% | met |
-| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.15% (estimate) | 1.15% (estimate) | met |
-| Power | not specified | 68.7 mW on the workload (estimate) | 68.8 mW (estimate) | recorded |
-| Placed cells | about 48,000 | 33,258 routed, 29,723 placed | 33,887 routed | open, see `tb/pending` |
+| SLVT share | at most 28% of cells | 0.8% | 0.8% | met |
+| Hold buffers | under 8% of cell area | 1.96% | 2.06% | met |
+| Static IR drop | 3% per rail (block share 2%), 4 mW per SRAM | 1.14% (estimate) | 1.14% (estimate) | met |
+| Power | not specified | 69.1 mW on the workload (estimate) | 69.1 mW (estimate) | recorded |
+| Placed cells | about 48,000 | 32,954 routed, 29,348 placed | 33,524 routed | open, see `tb/pending` |
 
 ## Building
 
