@@ -15,14 +15,16 @@ Release 1.3
 Contents
 --------
 
-Release 1.3 is the commit that its release run names (section 3 of
-``runs/r20_release.rst``). It delivers both revisions laid out again
+Release 1.3 is commit d1114c0. It delivers both revisions laid out again
 on the mended bridge RTL, frozen at 7b0a474, with the same views as
 release 1.2 (integration notes, section 8). The constraints, the
 outline, the pins and the macros are those of release 1.2; the tree
 and route stages changed as listed below. Its figures come from runs
 r18 and r19 (``runs/r16_signoff.rst``, ``runs/r19_eco.rst``), and its
-release run repeats them from a clean clone (``runs/r20_release.rst``).
+release run r20, one ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8`` on a clean clone of that commit with an empty
+``build/`` followed by ``make handoff handoff-eco``, gave them again
+(``runs/r20_release.rst``).
 
 What changed
 ------------
@@ -52,13 +54,18 @@ Verdicts
 --------
 
 ============  ======================  ==================================
-Revision      Configuration           Verdict of runs r18 and r19
+Revision      Configuration           Verdict of run r20
 ============  ======================  ==================================
 Base          ``huchen_vrf``          SIGNOFF PASS
 ECO           ``huchen_vrf_eco``      SIGNOFF PASS
 ============  ======================  ==================================
 
-Both hand-off targets ended with exit code 0 on these layouts.
+Both runs passed the release bars with nothing open, the record check
+found every recorded figure of each within its bounds of runs r18 and
+r19, and each final DEF equals theirs byte for byte. Both hand-off
+targets ended with exit code 0. The call of ``make signoff`` took 46
+minutes 23 seconds and ``make handoff handoff-eco`` 2 minutes 23
+seconds.
 
 ==============================  ==============  ==============  ==============  ==============
 Figure                          Base, 1.2       Base, 1.3       ECO, 1.2        ECO, 1.3

@@ -46,6 +46,8 @@ t17b   3a4d937  GDS, sign-off to     --        --        -1.7      0         -- 
 r18    39cb8dd  GDS, sign-off        +271.4    0         +1.5      0         0      6,014       r16_signoff.rst
                                                                                            section 3
 r19    39cb8dd  ECO, sign-off        +271.0    0         +0.5 (5)  0         0      6,056       r19_eco.rst
+r20    d1114c0  release, both        +271.4,   0         +1.5,     0         0      6,014,      r20_release.rst
+                revisions, views     +271.0              +0.5 (5)                   6,056
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ======================
 
 Notes on the table:

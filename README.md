@@ -18,9 +18,12 @@ cells alone.
 
 ## Status
 
-Release 1.3 is being made: both revisions are signed off on the mended
-RTL (runs r18 and r19, commit 39cb8dd), and its release run on a clean
-clone is still to come. The release note is `doc/release.rst`; it keeps
+This is release 1.3, commit d1114c0. Both revisions were built from a
+clean clone of that commit by one `make signoff` under the sign-off
+command's release bars (run r20), with the figures of runs r18 and r19,
+and `make handoff handoff-eco` built and checked their views. Release
+1.3 delivers both revisions laid out again on the mended bridge RTL.
+The release note is `doc/release.rst`; it keeps
 releases 1.2 (commit 8d9d591, run r15), 1.1 (commit e55a759, run r10)
 and 1.0 (commit eb7e0ce, run r09) as they were delivered.
 
@@ -83,8 +86,9 @@ Open:
 
 ## Targets and results
 
-Base and ECO figures come from runs r18 and r19 on commit 39cb8dd
-(`runs/signoff.csv`). Run records are in `runs/`.
+Base and ECO figures come from runs r18 and r19 on commit 39cb8dd, which
+the release run r20 on commit d1114c0 repeated (`runs/signoff.csv`). Run
+records are in `runs/`.
 
 | Target | Requirement | Base (r18) | ECO (r19) | State |
 |---|---|---|---|---|
