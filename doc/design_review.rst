@@ -277,7 +277,12 @@ review. They are listed in the same way.
        over the phases of ``rst_n``, with either first synchronizer
        stage resolving one edge late). A variant that keeps only the
        flag's value of two edges before also passes the sweep, so the
-       sweep does not tell the two samples apart.
+       sweep does not tell the two samples apart. The sweep runs
+       ``pclk`` at exactly eight ``clk`` periods at three phase offsets.
+       The window of interface section 6.2 in which DROPPED is free
+       counts edges as the APB reset's own synchronizer releases on
+       time; where it resolves one edge late, the window is one edge
+       longer (found by analysis, not simulated).
      - passes, bench at 7b0a474; fails at 516f37a
 
 5 Second review of the plan
