@@ -516,7 +516,9 @@ off again as runs r07 and r08.
        release 1.2 layouts closed after the release: 322 (base, 34
        draws) and 325 (ECO, 35 draws), 0 markers (``runs/r15_release.rst``);
        draws chosen by a screen of their window cuts since seed 14, and
-       on the release 1.2 layouts by their own cuts as written
+       on the release 1.2 layouts by their own cuts as written; release
+       1.3 layouts open: 316 (base, 34 draws) and 298 (ECO, 24 draws),
+       0 markers (``runs/r20_release.rst``)
    * - C9
      - Hold padding beyond the need. The route stage laid 1,780 to 1,970
        hold buffers in every layout since r07, also at ends that met

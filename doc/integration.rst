@@ -376,9 +376,10 @@ The open items of both revisions are listed below with their state.
        (90.5%) and 322 (90.2%). No judged rule has a marker
        (``runs/r15_release.rst``, ``runs/r10_release.rst``). The
        command draws dense windows far more often than those over the
-       SRAM row, and a tenth of each die is still unjudged. The
-       layouts of runs r18 and r19 are new, and their draws are not yet
-       counted.
+       SRAM row, and a tenth of each die is still unjudged. On the
+       layouts of release 1.3, 34 draws of the base judged 316 windows
+       (88.5%) and 24 of the ECO revision 298 (83.5%), with no marker
+       (``runs/r20_release.rst``).
      - closed (C8) at nine in ten for releases 1.1 and 1.2; open for
        1.3
    * - Test-mode reset (L2)

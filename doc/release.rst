@@ -100,8 +100,10 @@ Open
        corrected planned size.
      - ``tb/pending``
    * - Rule deck coverage
-     - Each sign-off run judges 72 of the die's 357 windows. Draws on
-       the release 1.3 layouts are under way and not yet counted.
+     - Each sign-off run judges 72 of the die's 357 windows. 34 draws of
+       the base judged 316 (88.5%) and 24 of the ECO revision 298
+       (83.5%), with no marker in a judged rule; nine in ten is not yet
+       reached on either.
      - ``runs/r20_release.rst``
    * - Hold margin
      - +1.5 ps in the base and +0.5 ps in the ECO revision, both met;

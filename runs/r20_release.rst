@@ -81,10 +81,32 @@ class at SS in the ECO views).
 3 Rule deck coverage of the release 1.3 layouts
 ===============================================
 
-Each sign-off run judges 72 of the die's 357 windows. Further draws on
-the layouts of runs r18 and r19 (the same DEF as r20's) are under way,
-each as ``make deck-draw SEED=N DECK_JOBS=2`` or ``deck-draw-eco``, with
-seeds chosen from the screen of ``runs/deck_screen.txt``
-(``scripts/deck_plan.py``). At this record's writing 14 draws of the
-base had judged 250 windows (70.0%) and 6 of the ECO revision 192
-(53.8%), with no marker in a judged rule.
+Each sign-off run judges 72 of the die's 357 windows. Further draws ran
+on the layouts of runs r18 and r19, whose DEFs r20 gave again to the
+byte, each as ``make deck-draw SEED=N DECK_JOBS=2`` or ``deck-draw-eco``,
+three to seven at a time beside and after r20. The seeds were taken from
+the screen of ``runs/deck_screen.txt``, first in the order of a greedy
+cover of its lines and then as ``scripts/deck_plan.py`` chose them
+against the windows already judged. Each deck took 745 to 1,175 s.
+``scripts/deck_windows.py`` merged the draws of each revision and
+``scripts/deck_windows_wrap.py`` wrapped its report
+(``runs/r20_deck_windows.txt``, generated, with every draw's time and
+every window never judged).
+
+==========  ===============================  ==============  ==============
+Revision    Draws                            Windows judged  Markers in
+                                                             judged rules
+==========  ===============================  ==============  ==============
+Base        r18 and 33 seeds (34 draws)      316 of 357      0
+                                             (88.5%)
+ECO         r19 and 23 seeds (24 draws)      298 of 357      0
+                                             (83.5%)
+==========  ===============================  ==============  ==============
+
+Up to 8 more windows of the base and 4 of the ECO revision may lie among
+the window cuts that the merge could not place on the grid. Neither
+revision reached nine in ten of the windows in this work: the draws were
+stopped so that the release could land within its session, with the
+deck plan asking about 7 more draws of the base and about 13 of the ECO
+revision. No judged window of either revision holds a marker in a judged
+rule.

@@ -64,9 +64,10 @@ Closed:
 
 Open:
 
-* Rule deck coverage of the r18 and r19 layouts. Each sign-off run
-  judges 72 of the 357 windows; further draws on these layouts are under
-  way and not yet counted.
+* Rule deck coverage of the release 1.3 layouts (finding C8). 34 draws
+  of the base judged 316 of the 357 windows (88.5%) and 24 of the ECO
+  revision 298 (83.5%), with no marker in a judged rule, short of nine
+  in ten (`runs/r20_release.rst` section 3, `runs/r20_deck_windows.txt`).
 * The requirements ask for about 48,000 placed cells. The full function
   holds 29,348 at placement and 32,954 routed, and no logic is added to
   reach a size. This stands in `tb/pending`, the project's list of open
