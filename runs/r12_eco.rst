@@ -44,7 +44,7 @@ in the first round, then 303 and 10 on the routed wires, which found
 1,055 and 21 pins over the slew target and changed 668 and 25 cells).
 The frozen check found no change of ports, logic, clock tree, pins, pin
 order or outline; the ECO netlist was proved equivalent to the base
-netlist (eqcheck, exit 0, and exit 1 on the changed netlist of its
+netlist (the equivalence checker, exit 0, and exit 1 on the changed netlist of its
 self-test); the constraint-figure and move checks passed with their
 self-tests.
 

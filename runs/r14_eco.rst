@@ -41,7 +41,7 @@ base sign-off's parasitics with the ECO constraints (one end under
 transition limit (the routed rounds found 1,023 and 16 pins over the
 slew target and changed 585 and 13 cells). The frozen check found no
 change of ports, logic, clock tree, pins, pin order or outline; the ECO
-netlist was proved equivalent to the base netlist (eqcheck, exit 0, and
+netlist was proved equivalent to the base netlist (the equivalence checker, exit 0, and
 exit 1 on the changed netlist of its self-test); the constraint-figure
 and move checks passed with their self-tests.
 
